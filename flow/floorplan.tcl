@@ -123,6 +123,90 @@ proc place_macro_at {inst x y orientation} {
     -orientation $orientation -status FIRM
 }
 
+# Greatest common divisor and least common multiple of two integers
+proc gcd {a b} {
+  while {$b} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+
+proc lcm {a b} {
+  return [expr {$a / [gcd $a $b] * $b}]
+}
+
+# Shift in database units that puts the most signal pins of a placed
+# instance on the routing tracks of their layers. Pins on horizontal layers
+# fix the shift in y and pins on vertical layers the shift in x; the search
+# covers one common period of the layers' track pitches, and of equal
+# counts the smallest shift wins. The detailed router reaches a macro pin
+# whose centre no track crosses only by a jog that its neighbours' wires
+# often leave no room for (DRT-0419, then DRT-0255).
+proc track_alignment {inst} {
+  set block [ord::get_db_block]
+  set result [dict create dx 0 dy 0 period_x 1 period_y 1 aligned 0 total 0]
+  foreach axis {x y} direction {VERTICAL HORIZONTAL} {
+    set pins {}
+    set period 1
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+      if {[$layer getDirection] ne $direction} continue
+      set grid [$block findTrackGrid $layer]
+      set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+      set origin [lindex $tracks 0]
+      set step [expr {[lindex $tracks 1] - $origin}]
+      set box [$iterm getBBox]
+      set centre [expr {$axis eq "x" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+      lappend pins [list $centre $origin $step]
+      set period [lcm $period $step]
+    }
+    if {![llength $pins]} continue
+    set best_count -1
+    set best_shift 0
+    for {set shift [expr {-$period / 2 + 1}]} {$shift <= $period / 2} {incr shift} {
+      set count 0
+      foreach pin $pins {
+        lassign $pin centre origin step
+        if {($centre + $shift - $origin) % $step == 0} {
+          incr count
+        }
+      }
+      if {$count > $best_count || ($count == $best_count && abs($shift) < abs($best_shift))} {
+        set best_count $count
+        set best_shift $shift
+      }
+    }
+    dict set result d$axis $best_shift
+    dict set result period_$axis $period
+    dict incr result aligned $best_count
+    dict incr result total [llength $pins]
+  }
+  return $result
+}
+
+# Moves a placed macro onto the track grid and records the shift; a macro
+# with any signal pin left off its tracks stops the flow
+proc align_macro {inst} {
+  global alignment_report
+  set alignment [track_alignment $inst]
+  set location [$inst getLocation]
+  set x [expr {[lindex $location 0] + [dict get $alignment dx]}]
+  set y [expr {[lindex $location 1] + [dict get $alignment dy]}]
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+  lappend alignment_report [format "%-36s shift %4d %4d nm, %d of %d signal pins on tracks" \
+    [$inst getName] [dict get $alignment dx] [dict get $alignment dy] \
+    [dict get $alignment aligned] [dict get $alignment total]]
+  if {[dict get $alignment aligned] != [dict get $alignment total]} {
+    utl::error FLW 6 "[$inst getName]: [expr {[dict get $alignment total] - [dict get $alignment aligned]}] signal pins off the track grid"
+  }
+  return $alignment
+}
+
 proc master_size {name} {
   set master [[ord::get_db] findMaster $name]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -130,13 +214,23 @@ proc master_size {name} {
 }
 
 if {$level eq "snap_top"} {
-  # Lanes in one row above the south edge, lane 0 west
+  # Lanes in one row above the south edge, lane 0 west. Lane 0 is moved
+  # onto the track grid and the lane pitch is rounded down to whole periods
+  # of that grid, so every lane's pins fall on the top's tracks and no
+  # channel grows
   set lanes [find_macros $lane_master $lane_name]
+  set first [dict get $lanes 0]
+  place_macro_at $first $west_margin $lane_row_y R0
+  set period [dict get [align_macro $first] period_x]
+  set lane_pitch [expr {int(floor(($lane_width + $lane_channel) * $dbu / $period)) * $period}]
+  set lane_origin [lindex [$first getLocation] 0]
+  set alignment_report {}
   set lane_x {}
   dict for {number inst} $lanes {
-    set x [expr {$west_margin + $number * ($lane_width + $lane_channel)}]
-    dict set lane_x $number $x
+    set x [expr {($lane_origin + $number * $lane_pitch) / double($dbu)}]
     place_macro_at $inst $x $lane_row_y R0
+    align_macro $inst
+    dict set lane_x $number [expr {[lindex [$inst getLocation] 0] / double($dbu)}]
   }
 
   # Each lane's banks stand north of it with their pin edges facing: the
@@ -151,6 +245,7 @@ if {$level eq "snap_top"} {
     } else {
       place_macro_at $inst [expr {$x + $lane_width - $bank_width}] $bank_y R0
     }
+    align_macro $inst
   }
 
   # Journal column east of lane 7: two facing pairs at the north, the
@@ -169,11 +264,17 @@ if {$level eq "snap_top"} {
     } else {
       place_macro_at $inst [expr {$x + $journal_width + $pair_gap}] $journal_y R0
     }
+    align_macro $inst
   }
   set header_y [expr {$journal_y - $header_gap - $header_height}]
   foreach inst [dict values [find_macros $header_master {.}]] {
     place_macro_at $inst $column_x $header_y MY
+    align_macro $inst
   }
+
+  set channel [open [report_file floorplan macros.txt] w]
+  puts $channel [join $alignment_report \n]
+  close $channel
 
   set unplaced {}
   foreach inst [$block getInsts] {
