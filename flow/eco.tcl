@@ -41,8 +41,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getMaster]
 }
 
+set endpoints [eco_endpoints]
 for {set round 0} {$round < $eco_rounds} {incr round} {
-  set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 200 \
+  set paths [find_timing_paths -to $endpoints -path_delay max -sort_by_slack -group_path_count 200 \
     -endpoint_path_count 1 -slack_max 0]
   if {![llength $paths]} {
     break
