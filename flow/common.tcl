@@ -158,21 +158,6 @@ proc report_worst_paths {stage count} {
   close $channel
 }
 
-# Endpoints that the ECOs walk back from: the data pins of registers and
-# memories and the output ports. Paths that end at a hardened block's pins
-# are left out: expanding them into points stops the timer in this release
-# (signal 11 in PathExpanded on the routed top), so they stay as the
-# sign-off finds them.
-proc eco_endpoints {} {
-  global hard_blocks
-  set endpoints {}
-  foreach pin [get_pins [all_registers -data_pins]] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] in $hard_blocks} continue
-    lappend endpoints $pin
-  }
-  return [concat $endpoints [get_ports [all_outputs]]]
-}
-
 # Cell count on the placed_cells basis (no taps, fill or decap), with the
 # threshold flavour shares and the physical-only cells beside it
 proc report_cell_count {stage} {

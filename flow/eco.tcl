@@ -41,27 +41,33 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getMaster]
 }
 
-set endpoints [eco_endpoints]
+# Each round expands its failing paths into pin names before the first
+# swap, since replace_cell leaves the paths found before it pointing at
+# vertices that are gone
 for {set round 0} {$round < $eco_rounds} {incr round} {
-  set paths [find_timing_paths -to $endpoints -path_delay max -sort_by_slack -group_path_count 200 \
+  set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 200 \
     -endpoint_path_count 1 -slack_max 0]
   if {![llength $paths]} {
     break
   }
-  set moves 0
+  set names {}
   foreach path $paths {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
-      set cell [get_cells -of_objects $pin]
-      set master [get_property $cell ref_name]
-      if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavour]} continue
-      if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master] || [string match *_buffer.u_cell [get_full_name $cell]]} continue
-      set twin [get_lib_cells -quiet */${stem}SL]
-      if {![llength $twin]} continue
-      replace_cell $cell [lindex $twin 0]
-      incr moves
+      lappend names [get_full_name $pin]
     }
+  }
+  set moves 0
+  foreach name $names {
+    set cell [get_cells -of_objects [get_pins $name]]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavour]} continue
+    if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master] || [string match *_buffer.u_cell [get_full_name $cell]]} continue
+    set twin [get_lib_cells -quiet */${stem}SL]
+    if {![llength $twin]} continue
+    replace_cell $cell [lindex $twin 0]
+    incr moves
   }
   utl::info FLW 35 "round $round: [llength $paths] failing endpoints, $moves cells swapped"
   if {$moves == 0} {

@@ -23,19 +23,31 @@ set slower {SL L L R}
 set eco_rounds 6
 set swapped 0
 
-set endpoints [eco_endpoints]
+# Each round expands its failing paths into pin names before the first
+# swap: replace_cell rebuilds the timing graph around the cell, and a path
+# found before it then points at vertices that are gone (on the routed top
+# the timer stopped in the second path's expansion, signal 11 or an
+# assertion in Properties::getProperty)
 for {set round 0} {$round < $eco_rounds} {incr round} {
-  set paths [find_timing_paths -to $endpoints -path_delay min -sort_by_slack -group_path_count 200 \
+  set paths [find_timing_paths -path_delay min -sort_by_slack -group_path_count 200 \
     -endpoint_path_count 1 -slack_max 0]
   if {![llength $paths]} {
     break
   }
-  set moves 0
+  set candidates {}
   foreach path $paths {
-    set points [lreverse [get_property $path points]]
-    foreach point $points {
+    set names {}
+    foreach point [lreverse [get_property $path points]] {
       set pin [get_property $point pin]
       if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+      lappend names [get_full_name $pin]
+    }
+    lappend candidates $names
+  }
+  set moves 0
+  foreach names $candidates {
+    foreach name $names {
+      set pin [get_pins $name]
       set cell [get_cells -of_objects $pin]
       set master [get_property $cell ref_name]
       if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} continue
