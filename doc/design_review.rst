@@ -102,8 +102,10 @@ The findings of the first review are given in the following table.
        330 ps, divider 120 ps, divided tree 200 ps, checked at the first
        clock tree.
      - The clock-tree check (``make check-clock-tree-lane`` and
-       ``check-clock-tree-top``) on the trees of run pass-1, which misses
-       the budget and is listed in ``signoff/pending``. Flat timing report.
+       ``check-clock-tree-top``) on the trees of runs pass-1 to pass-3,
+       which miss the budget (pass-3: trunk to lane 7 at 307 ps, top sinks
+       up to 694 ps) and are listed in ``signoff/pending``. Flat timing
+       report.
    * - DR-9
      - With the lane abstract referred to ``clk_core``, a write-detect port
        checked in one core period shows -692 ps of slack.
@@ -115,7 +117,9 @@ The findings of the first review are given in the following table.
      - Flow run ``abstract-lane`` in run pass-1: the abstract keeps no arc
        at the divided-clock pins, so the multicycles stand. Flat timing
        report (``make flat``), which times those pins against the real
-       divided clocks.
+       divided clocks: in run pass-3, with the routed top's parasitics,
+       they meet setup and every lane interface meets the 100 ps skew
+       target in the functional mode.
    * - DR-10
      - The journal writer held one beat, reads took the buffer on
        alternating parities, and a second beat was lost.
