@@ -106,11 +106,32 @@ belong to routing. Cells follow the
      - not finished
      - 53,538
      - `pass-2 <pass-2.rst>`_
+   * - pass-3
+     - snap_lane
+     - detailed route, ECO, GDS, views
+     - +1.2 (sign-off, all modes and corners)
+     - 0.0
+     - +0.6 (sign-off, func FF)
+     - none left to the router
+     - 0
+     - 19,314
+     - `pass-3 <pass-3.rst>`_
+   * - pass-3
+     - snap_top
+     - detailed route, ECO, GDS
+     - +2.9 (flow); sign-off func met in every corner, shift -522
+     - 0.0 (flow)
+     - -6.4 (sign-off, func FF); -848 (shift SS)
+     - 0
+     - 0
+     - 53,335
+     - `pass-3 <pass-3.rst>`_
 
 2 Bench and sign-off runs
 =========================
 
-The sign-off runs made so far are partial, as the following table shows.
+The sign-off runs made so far, partial and full, are given in the following
+table.
 
 .. list-table::
    :header-rows: 1
@@ -183,3 +204,22 @@ The sign-off runs made so far are partial, as the following table shows.
      - ``make flat`` on the signed-off lane and the global-routed top (pass-2)
      - 30 of 116 rows miss; every ratio crossing inside a lane meets 80 ps
      - lane crossings 22 to 27 ps; lane-to-top skew up to 135 ps; shift-mode lane skew at most 93 ps
+   * - snap_lane
+     - ``signoff run signoff/snap_lane.toml -j 3 --record`` (pass-3)
+     - **SIGNOFF PASS**, 26 checks
+     - as pass-2, figure for figure
+   * - snap_top
+     - ``signoff run signoff/snap_top.toml -j 6 --record`` (pass-3)
+     - FAIL, 12 checks only on pending rows that named pass-2's missing
+       routed database (removed); open: crossings, IR drop, slack, clocks,
+       electrical, sdc; the rerun of the affected checks with ``--only``
+       ended PARTIAL with those six open and no failure
+     - power 235.0 mW, IR drop 5.40% (VDD), func setup met, func FF hold
+       -6.4 ps, shift setup -522 ps and hold -848 ps
+   * - both
+     - ``make flat`` on the routed lane and the routed top, both with
+       their SPEF (pass-3)
+     - 24 of 116 rows miss; every ratio crossing and, in the functional
+       mode, every lane interface meets its skew target
+     - lane crossings 22.3 to 27.1 ps, top crossing 37.7 ps, lane
+       interfaces 41.6 to 53.6 ps (SS); shift hold -848 ps
