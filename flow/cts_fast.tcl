@@ -16,6 +16,14 @@ if {[info exists hold_delay_cells]} {
 set_dont_touch [get_nets -of_objects [get_pins $clock_source_pins]]
 estimate_parasitics -placement
 
+# Clock pins whose hold changes most between placement and routing get a
+# wider hold uncertainty in this repair, in place of their clock's
+if {[info exists hold_pin_uncertainty]} {
+  foreach {pattern value} $hold_pin_uncertainty {
+    set_clock_uncertainty -hold $value [get_pins $pattern]
+  }
+}
+
 report_worst_slack -min -digits 1
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

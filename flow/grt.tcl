@@ -41,9 +41,14 @@ if {[info exists repair_on_placement] && $repair_on_placement} {
 # global-route estimates and 340 ps on the routed extraction, over the
 # 320 ps limit: its wire resistance and vias, which the estimate leaves
 # out, dominate. Nets are therefore split to at most 24 loads, and slew and
-# capacitance are repaired with a margin.
+# capacitance are repaired with a margin. A level that repairs on placement
+# estimates sets a wider one, since those estimates miss the detours.
 set_max_fanout 24 [current_design]
-repair_design -slew_margin 15 -cap_margin 15
+set margin 15
+if {[info exists repair_margin]} {
+  set margin $repair_margin
+}
+repair_design -slew_margin $margin -cap_margin $margin
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 
@@ -59,6 +64,58 @@ if {[info exists repair_on_placement] && $repair_on_placement} {
   detailed_placement
   global_route -end_incremental -resistance_aware -allow_congestion \
     -congestion_report_file [report_file grt congestion_final.rpt]
+}
+
+# ============================================================================
+# Slew on global-route estimates
+# ============================================================================
+
+# A repair on placement estimates misses the detours of the global routes.
+# On pass-5's top 1,142 pins read over the slew limit on the routes, most of
+# them two-load nets of x1 scan flops with 250 to 400 um of routed wire.
+# Each net still over the limit gets a strong buffer beside its driver, and
+# the new nets are routed incrementally.
+if {[info exists repair_on_placement] && $repair_on_placement} {
+  estimate_parasitics -global_routing
+  set violators [report_file grt electrical_routes.txt]
+  report_check_types -max_slew -violators > $violators
+  set channel [open $violators]
+  set pins {}
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  close $channel
+  if {[llength $pins] != [sta::max_slew_violation_count]} {
+    utl::error FLW 63 "read [llength $pins] slew violators from $violators, expected [sta::max_slew_violation_count]"
+  }
+  set slew_nets {}
+  foreach name $pins {
+    set pin [get_pins $name]
+    if {[get_property $pin is_clock]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || [get_property [get_cells -of_objects $driver] is_memory]} continue
+    dict set slew_nets [get_full_name $net] [get_full_name $driver]
+  }
+  utl::info FLW 62 "[dict size $slew_nets] nets over the slew limit on global-route estimates"
+
+  global_route -start_incremental
+  set count 0
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  dict for {name driver} $slew_nets {
+    set box [[sta::sta_to_db_pin [get_pins $driver]] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    insert_buffer -net [get_nets $name] -buffer_cell $slew_buffer -location $location \
+      -buffer_name slew_grt_$count
+    incr count
+  }
+  detailed_placement
+  global_route -end_incremental -resistance_aware -allow_congestion \
+    -congestion_report_file [report_file grt congestion_slew.rpt]
 }
 check_placement -verbose -report_file_name [report_file grt check_placement.txt]
 global_connect

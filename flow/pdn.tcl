@@ -25,9 +25,31 @@ foreach {layer width pitch offset} $grid_straps {
   add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset \
     -extend_to_core_ring -spacing [expr {$pitch / 2.0 - $width}]
 }
+
+# Row bands of one layer
+# Each set starts at its offset above the core's lower edge and stops after
+# its count of strap pairs (0 runs to the core's upper edge), so a layer can
+# be dense in one band and light in the next.
+set strap_layers {}
+foreach {layer width pitch offset} $grid_straps {
+  lappend strap_layers $layer
+}
+if {[info exists grid_strap_bands]} {
+  foreach {layer width pitch offset count} $grid_strap_bands {
+    set limit {}
+    if {$count > 0} {
+      set limit [list -number_of_straps $count]
+    }
+    add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset \
+      -extend_to_core_ring -spacing [expr {$pitch / 2.0 - $width}] {*}$limit
+    lappend strap_layers $layer
+  }
+}
+set strap_layers [lsort -unique $strap_layers]
+
 add_pdn_connect -grid core -layers {M1 M2}
 set lower M2
-foreach {layer width pitch offset} $grid_straps {
+foreach layer $strap_layers {
   # pdngen's default arrays between M6 and M7 put cuts 34 nm apart, below
   # the deck's 45-nm V6 spacing
   if {$lower eq "M6"} {

@@ -148,8 +148,11 @@ set abstract_closed_layers {M1 M2 M3 M4 M5}
 # Clock tree and routing
 # ============================================================================
 
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# The clock buffers are SLVT: a buffer's own delay sets most of the
+# insertion, and at SS the SLVT buffers are 15% faster than LVT under the
+# same load, which the block's 595 ps insertion needs
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set hold_margin       10
 # A gap's filler must match the threshold implant of its neighbours, so
 # fillers of all three flavours are offered
@@ -170,7 +173,7 @@ set clock_balance_roots {
   clk_half u_half_mux.u_cell/B2
   clk_qtr  u_quarter_mux.u_cell/B2
 }
-set clock_delay_buffer  BUFx4_ASAP7_75t_L
+set clock_delay_buffer  BUFx4_ASAP7_75t_SL
 set detached_clock_pins {}
 set clock_trunk_nets    {}
 set clock_trunk_options {}

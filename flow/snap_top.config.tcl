@@ -96,15 +96,26 @@ set west_pins {
 # ============================================================================
 
 # M1 and M2 rails, M5 to M7 straps; M7 carries the feed points
-# M6 and M7 straps are the widest of the kit's width table. Each strap
-# layer repeats every 2.7 um for each net, because the 7 mA spreading out of
-# each feed point sets the top's drop, and the M5 straps are the joins to
-# the journal memories' M4 pins.
+# M6 and M7 straps are the widest of the kit's width table, because the
+# 7 mA spreading out of each feed point sets the top's drop, and the M5
+# straps are the joins to the journal memories' M4 pins. M7 repeats every
+# 2.16 um for each net, where the top's signals use few of its tracks.
 set grid_pin_layers M7
 set grid_straps {
   M5 0.12  2.7  0.675
-  M6 0.544 2.7  1.35
-  M7 0.544 2.7  1.35
+  M7 0.544 2.16 1.08
+}
+
+# M6 by row band, offsets being the first strap's centre above the core's
+# lower edge. The band between the lanes' upper edge (y 108.76) and the
+# bitmap memories (y 118.75) carries most of the top's horizontal wires,
+# so M6 there is one 0.16 um pair every 5.4 um. These still join the band's
+# M5 straps to M7, because an empty band leaves its cells fed only along
+# M5. The bitmap row holds a row of feed points and keeps the full M6.
+set grid_strap_bands {
+  M6 0.544 2.7  1.35   39
+  M6 0.16  5.4  106.65 2
+  M6 0.544 2.7  118.8  0
 }
 set macro_grids {
   fakeram* {{M4 M5}}
@@ -120,13 +131,20 @@ set place_density      0.60
 set min_routing_layer  M2
 set max_routing_layer  M7
 
-# The power grid takes half of the M6 and M7 tracks, which the router
-# already counts as blocked; a further 25% on every layer left the top's
+# The power grid takes half of the M6 tracks outside the band above the
+# lanes and two thirds of the M7 tracks, which the router already counts
+# as blocked; a further 25% on every layer left the top's
 # global route 50 rounds of overflow removal and made each net that the
 # repair touched as slow to route again, where the routed usage stays below
 # 20% on every layer
 set routing_adjustment 0.15
 set repair_on_placement 1
+
+# Repair on placement estimates left 1,390 pins over the 320 ps slew limit
+# on pass-4's global route, median 359 ps, from nets that detour in the band
+# above the lanes: slew and capacitance are repaired with 30% to spare
+set repair_margin 30
+set slew_buffer   BUFx6f_ASAP7_75t_L
 
 # The global router gives the clock nets that clock no register directly
 # (the spines and the upper levels of the trees) M6 and M7, and the
@@ -163,8 +181,11 @@ set fixed_cells {
 # Clock tree and routing
 # ============================================================================
 
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# The clock buffers are SLVT: a buffer's own delay sets most of the
+# insertion, and at SS the SLVT buffers are 15% faster than LVT under the
+# same load, which the block's 595 ps insertion needs
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set hold_margin       10
 
 # The kit's delay cells, barred with the other fractional drives, are freed
@@ -201,10 +222,10 @@ set clock_trunk_options {}
 # clk_core and clk_test each get a placed spine on the row band above the
 # lanes: both reach every lane's pins through the same buffers and wire,
 # and the test muxes and the divider take the run's nearest buffer
-set spine_repeater BUFx16f_ASAP7_75t_L
-set spine_centre   BUFx24_ASAP7_75t_L
-set spine_leaf     BUFx12_ASAP7_75t_L
-set spine_tap      BUFx4_ASAP7_75t_L
+set spine_repeater BUFx16f_ASAP7_75t_SL
+set spine_centre   BUFx24_ASAP7_75t_SL
+set spine_leaf     BUFx12_ASAP7_75t_SL
+set spine_tap      BUFx4_ASAP7_75t_SL
 set spine_segment  130.0
 set clock_spines {
   clk_core {u_lane*/clk_core} {u_core_mux.u_cell/B2 u_divider.half_q_reg/CLK} 112.05
@@ -219,7 +240,7 @@ set clock_balance_roots {
   clk_core u_core_mux.u_cell/B2
   clk_half u_divider.half_q_reg/CLK
 }
-set clock_delay_buffer  BUFx4_ASAP7_75t_L
+set clock_delay_buffer  BUFx4_ASAP7_75t_SL
 # Each delay buffer ahead of a mux or a lane pin adds 25 to 30 ps here, and
 # a step is taken only where it lands nearer the target
 set clock_balance_step  30.0
@@ -233,4 +254,14 @@ set test_clock_pairs {
 }
 set clock_source_pins   {u_*_buffer.u_cell/A u_divider.*_q_reg/QN}
 set detached_clock_pins {u_bitmap*.u_bank*.u_macro/clk u_journal_buffer.u_*.u_macro/clk}
+
+# The memories' clock pins hang on the register tree's leaves after the
+# tree is built, and pass-3's routed top missed hold at FF by 8.4 ps at 23
+# bitmap address pins before its ECO, with the flow's 10 ps of margin over
+# the 10 ps of hold uncertainty: the FF hold repair gives those pins 15 ps
+# more (uncertainty in ps, set on the memories' clock pins)
+set hold_pin_uncertainty {
+  u_bitmap*.u_bank*.u_macro/clk     25
+  u_journal_buffer.u_*.u_macro/clk  25
+}
 set block_clock_pins    {u_lane*/clk_core}
