@@ -104,6 +104,41 @@ flat-test: $(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST) | $(BUILD)/lib/.unpacked
 	@echo "flat_timing fails on a top netlist without u_lane7, as it must"
 
 # ============================================================================
+# Crossing report
+# ============================================================================
+
+# The report goes into doc/ from the summary of a routed layout. The run is
+# named by hand, and the commit defaults to the checkout's.
+CROSSING_SUMMARY ?= $(FLAT_OUT)/summary.txt
+CROSSING_REPORT  ?= doc/crossing_report.rst
+CROSSING_RUN     ?=
+CROSSING_COMMIT  ?=
+
+.PHONY: crossing-report crossing-report-test
+
+crossing-report: $(CROSSING_SUMMARY) scripts/crossing_report.py
+	@test -n "$(CROSSING_RUN)" || { echo "crossing-report: name the run, as in CROSSING_RUN=pass-5"; exit 1; }
+	$(PYTHON) scripts/crossing_report.py --summary $(CROSSING_SUMMARY) --output $(CROSSING_REPORT) \
+	  --run $(CROSSING_RUN) $(if $(CROSSING_COMMIT),--commit $(CROSSING_COMMIT))
+
+# The report must stop on a summary that lacks lane 7 at FF, and write
+# nothing. The case file's banner is cut off first.
+CROSSING_BAD := $(BUILD)/tests/crossing_summary_missing_lane
+
+crossing-report-test:
+	@mkdir -p $(CROSSING_BAD)
+	@rm -f $(CROSSING_BAD)/crossing_report.rst
+	tail -n +5 tests/cases/crossing_summary_missing_lane.txt > $(CROSSING_BAD)/summary.txt
+	@if $(PYTHON) scripts/crossing_report.py --summary $(CROSSING_BAD)/summary.txt --run test --commit 0000000 \
+	  --output $(CROSSING_BAD)/crossing_report.rst > $(CROSSING_BAD)/report.log 2>&1; then \
+	  echo "crossing_report passed a summary without u_lane7 at FF"; exit 1; fi
+	@grep -q "lacks the func FF crossing row of u_lane7, clk_qtr / clk_core" $(CROSSING_BAD)/report.log \
+	  || { cat $(CROSSING_BAD)/report.log; echo "crossing_report failed without naming u_lane7"; exit 1; }
+	@test ! -e $(CROSSING_BAD)/crossing_report.rst \
+	  || { echo "crossing_report wrote a report from a summary without u_lane7"; exit 1; }
+	@echo "crossing_report fails on a summary without u_lane7 at FF, as it must"
+
+# ============================================================================
 # Lane timing views against flat timing
 # ============================================================================
 
