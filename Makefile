@@ -133,7 +133,7 @@ $(call flow_stage,$(1),eco,eco,6_route.odb,6_1_eco.odb)
 $(BUILD)/$(1)/stamps/eco: flow/eco_hold.tcl
 $(call flow_stage,$(1),final,final,$(FINAL_INPUT_$(1)),6_final.odb)
 
-$(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v: $(BUILD)/$(1)/6_final.odb
+$(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef: $(BUILD)/$(1)/6_final.odb
 
 $(BUILD)/$(1)/stamps/gds: $(BUILD)/$(1)/6_final.def $(GDS_INPUTS_$(1)) scripts/stream_gds.py FORCE
 	$$(stamp_recipe)
@@ -218,5 +218,6 @@ include mk/flat.mk
 include mk/checks.mk
 include mk/scan.mk
 include mk/signoff.mk
+include mk/views.mk
 include mk/pictures.mk
 include mk/insertion.mk

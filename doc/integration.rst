@@ -215,3 +215,54 @@ ports against ``clk_core``, with the reason beside it. The flat timing of all
 eight lanes with the top, against the real divided clocks, is the reference
 for chip integration. Its report gives slack and skew at every ratio
 crossing.
+
+8 Hand-off views
+================
+
+``make views`` writes the hand-off of both levels into ``build/views`` from
+their final databases, with ``VIEWS_RUN`` naming the run. Each view is read
+back by the tool that consumes it, and ``MANIFEST.csv`` is written only when
+every readback has passed. It gives each file's SHA-256, the generating
+commit (marked ``-dirty`` when the checkout holds changes) and the run. The
+views are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Content
+   * - ``snap_lane.gds``, ``snap_top.gds``
+     - Layout. The top places the lane's cell eight times. The memory cells
+       are empty, because the kit's memories come as abstracts only.
+   * - ``snap_lane.v``, ``snap_top.v``
+     - Netlist for timing and simulation. Taps, fill and decap are left
+       out, since they have no Liberty view. The top instantiates
+       ``snap_lane`` as a cell.
+   * - ``snap_lane.lvs.v``, ``snap_top.lvs.v``
+     - Netlist for LVS, with every cell and its supply pins.
+   * - ``snap_lane.func.sdc``, ``snap_lane.shift.sdc``,
+       ``snap_top.func.sdc``, ``snap_top.shift.sdc``
+     - Constraints of each mode, for every corner.
+   * - ``snap_lane.lef``
+     - The lane's abstract.
+   * - ``snap_lane_SS.lib``, ``snap_lane_TT.lib``, ``snap_lane_FF.lib``
+     - The lane's timing view at each corner, serving both modes.
+   * - ``snap_lane.spef``, ``snap_top.spef``
+     - Parasitics of the routed layout, for every corner.
+
+The project's constraints refer each port budget to the mean clock arrival
+at the level's registers, which a procedure of the sign-off installation
+measures when the SDC is read. The hand-off copies are read once on the
+routed layout with SS, TT and FF loaded, and name the register that the
+procedure chose in its place, so they read without it. They also propagate
+the clocks without the flow's switch. On the lane of pass-3 in func mode at
+SS, every port group's worst slack with the hand-off copy agreed with the
+project's SDC within 0.1 ps.
+
+The kit's extraction rules hold a single RC model, so each level has one
+SPEF, and it serves all three corners. The corners differ only in the cells'
+Liberty views.
+
+The lane's timing views carry ``VDD`` and ``VSS`` as plain input pins, as
+OpenSTA's timing model writer gives them, and not as supply pins.

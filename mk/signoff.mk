@@ -1,23 +1,10 @@
 # ============================================================================
-# signoff.mk  Hand-off views and the full sign-off of both levels
+# signoff.mk  Full sign-off of both levels
 # ============================================================================
 
-VIEWS_DIR := $(BUILD)/views
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: views signoff signoff-lane signoff-top own-checks
-
-# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each level
-views: $(BUILD)/snap_lane/6_final.gds $(LANE_VIEWS) $(BUILD)/snap_top/6_final.gds
-	@mkdir -p $(VIEWS_DIR)
-	@for level in snap_lane snap_top; do \
-	  cp $(BUILD)/$$level/6_final.gds  $(VIEWS_DIR)/$$level.gds; \
-	  cp $(BUILD)/$$level/6_final.v    $(VIEWS_DIR)/$$level.v; \
-	  cp $(BUILD)/$$level/6_final.spef $(VIEWS_DIR)/$$level.spef; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(VIEWS_DIR)/; \
-	done
-	@cp $(LANE_VIEWS) $(VIEWS_DIR)/
-	@ls $(VIEWS_DIR)
+.PHONY: signoff signoff-lane signoff-top own-checks
 
 # Each level is rebuilt from its sources, then judged; the lane first, since
 # the top's check of levels reads the lane's verdict

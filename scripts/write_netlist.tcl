@@ -18,3 +18,8 @@ foreach inst [$block getInsts] {
 
 # Taps, fill and decap have no Liberty view and no logic
 write_verilog -remove_cells [concat $tap_cell $fill_cells] $::env(OUTPUT)
+
+# LVS netlist: every cell, with its supply pins
+if {[info exists ::env(LVS_OUTPUT)]} {
+  write_verilog -include_pwr_gnd $::env(LVS_OUTPUT)
+}
