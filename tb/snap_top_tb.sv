@@ -61,6 +61,13 @@ module snap_top_tb;
   localparam int          HALF_RESET_MIN   = 2 * 8;
   localparam int          QTR_RESET_MIN    = 4 * 4;
 
+  // An abort reaches the lanes once the scanner has stopped. Its last
+  // read-and-clear and the write-back of an offered word each wait at most
+  // eight bank cycles and the round controller settles for four, about 32
+  // core cycles with the crossings. Twice that after the CONTROL write is
+  // taken, no lane may offer a new read.
+  localparam int          ABORT_REACH      = 64;
+
   localparam longint      FULL_ROUND       = 1_200_000;
   localparam longint      SHORT_ROUND      = 60_000;
   localparam longint      FAR              = 64'h0FFF_FFFF_FFFF_FFFF;
@@ -345,6 +352,7 @@ module snap_top_tb;
   longint                      step_count      [LANES];
   longint                      fresh_count     [LANES];
   bit                          oneshot_armed   [LANES];
+  bit                          oneshot_last    [LANES];
   logic [1:0]                  oneshot_valid   [LANES];
   logic [WRITE_ADDR_BITS-1:0]  oneshot_addr0   [LANES];
   logic [WRITE_ADDR_BITS-1:0]  oneshot_addr1   [LANES];
@@ -383,6 +391,7 @@ module snap_top_tb;
   bit                          round_disturbed;
   bit                          round_aborted;
   longint                      round_accept;
+  longint                      abort_accept;
   bit                          abort_must_take;
   int                          round_serial;
   bit                          round_number_known;
@@ -618,6 +627,13 @@ module snap_top_tb;
               (!sr_req_valid[lane] || sr_req_segment[lane] !== sr_held_segment[lane])) begin
             fail($sformatf("sr%0d request for segment %0d withdrawn or changed before it was accepted",
                            lane, sr_held_segment[lane]));
+          end
+
+          // After an abort the lanes return what they own and read nothing
+          if (sr_req_valid[lane] && !sr_waiting[lane] && abort_accept >= 0 &&
+              after > abort_accept + longint'(ABORT_REACH)) begin
+            fail($sformatf("sr%0d offers a request for segment %0d %0d core cycles after an abort was taken",
+                           lane, sr_req_segment[lane], after - abort_accept));
           end
           sr_waiting[lane] = sr_req_valid[lane] && !sr_req_ready[lane];
           sr_held_segment[lane] = sr_req_segment[lane];
@@ -974,7 +990,8 @@ module snap_top_tb;
     end else begin
       stall_count[lane] = 0;
     end
-    if (stall_at_edge[lane] && hold_armed[lane]) begin
+    // A closing round holds the cluster once the stall's allowance is used
+    if (stall_at_edge[lane] && hold_armed[lane] && stall_count[lane] >= STALL_REPORT_LIMIT) begin
       hold_active[lane] = 1'b1;
     end
     if (stall_at_edge[lane] && round_running) begin
@@ -993,12 +1010,13 @@ module snap_top_tb;
     addr1 = WRITE_ADDR_BITS'(random32());
     flop = '0;
     if (allowed) begin
-      if (oneshot_armed[lane]) begin
+      if (oneshot_armed[lane] && (!oneshot_last[lane] || stall_count[lane] == STALL_REPORT_LIMIT - 1)) begin
         valid = oneshot_valid[lane];
         addr0 = oneshot_addr0[lane];
         addr1 = oneshot_addr1[lane];
         flop = oneshot_flop[lane];
         oneshot_armed[lane] = 1'b0;
+        oneshot_last[lane] = 1'b0;
         oneshot_launch[lane] = cycle;
       end else if (traffic_on) begin
         generate_report(lane, valid, addr0, addr1, flop);
@@ -1195,6 +1213,7 @@ module snap_top_tb;
         round_disturbed = 1'b0;
         round_aborted = 1'b0;
         round_accept = accepted;
+        abort_accept = -1;
         round_serial++;
         board.start_round(accepted, accepted - longint'(cutoff_margin) - 4, accepted - longint'(flop_margin) - 4, flop_exempt);
         board.round_started(round_closing);
@@ -1206,6 +1225,9 @@ module snap_top_tb;
       end
       HOOK_ABORT: begin
         if (round_running) begin
+          if (abort_accept < 0) begin
+            abort_accept = accepted;
+          end
           board.return_owned();
           round_disturbed = 1'b1;
           round_aborted = 1'b1;
@@ -1226,6 +1248,7 @@ module snap_top_tb;
         jn_ready = 1'b0;
         sink.cut();
         round_running = 1'b0;
+        abort_accept = -1;
         for (int lane = 0; lane < LANES; lane++) begin
           hold_armed[lane] = 1'b0;
           hold_active[lane] = 1'b0;
@@ -1363,6 +1386,7 @@ module snap_top_tb;
     round_disturbed = 1'b0;
     round_aborted = 1'b0;
     round_accept = 0;
+    abort_accept = -1;
     abort_must_take = 1'b0;
     round_serial = 0;
     round_number_known = 1'b0;
@@ -1400,6 +1424,7 @@ module snap_top_tb;
       step_count[lane] = 0;
       fresh_count[lane] = 0;
       oneshot_armed[lane] = 1'b0;
+      oneshot_last[lane] = 1'b0;
       oneshot_launch[lane] = 0;
       stall_edges[lane] = 0;
       window_edges[lane] = 0;
@@ -1976,6 +2001,7 @@ module snap_top_tb;
       run_round(1'b1, SHORT_ROUND);
       run_round(1'b1, SHORT_ROUND);
       half_reset_closing();
+      late_report_closing();
     endtask
 
     // Write latency, on the last memory-write mask of a step. A first round
@@ -2293,6 +2319,45 @@ module snap_top_tb;
         run_round(1'b1, SHORT_ROUND);
       end
       traffic_on = 1'b1;
+    endtask
+
+    // Closing rounds on a clean bitmap whose only writes come on the last
+    // edge that the stall allows, into words 0 and 1. The scan reads those
+    // words first, so it must not start before the report limit has passed
+    // and the masks are in the bitmap. The start takes each phase of clk_qtr.
+    static task late_report_closing();
+      int segments [LANES][2];
+      traffic_on = 1'b0;
+      wait_cycles(64);
+      run_round(1'b1, SHORT_ROUND);
+      for (int offset = 0; offset < 4; offset++) begin
+        wait_cycles(64);
+        for (int lane = 0; lane < LANES; lane++) begin
+          oneshot_valid[lane] = 2'b11;
+          oneshot_addr0[lane] = {8'(0), 6'(7 * lane + offset), 3'(random32())};
+          oneshot_addr1[lane] = {8'(1), 6'(5 * lane + 11 + offset), 3'(random32())};
+          oneshot_flop[lane] = '0;
+          segments[lane][0] = write_segment(oneshot_addr0[lane]);
+          segments[lane][1] = write_segment(oneshot_addr1[lane]);
+          oneshot_last[lane] = 1'b1;
+          oneshot_armed[lane] = 1'b1;
+        end
+        align_to_qtr(offset);
+        run_round(1'b1, SHORT_ROUND);
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (oneshot_armed[lane]) begin
+            fail($sformatf("lane %0d: the closing round ended before the last report that its stall allows", lane));
+          end
+          oneshot_armed[lane] = 1'b0;
+          oneshot_last[lane] = 1'b0;
+          foreach (segments[lane][i]) begin
+            if (board.journaled[lane][segments[lane][i]] != longint'(board.version[lane][segments[lane][i]])) begin
+              fail($sformatf("lane %0d segment %0d, written on the last edge that the stall allows, is missing from closing round %0d",
+                             lane, segments[lane][i], round_serial));
+            end
+          end
+        end
+      end
     endtask
 
     // A closing round with one written segment in each lane and jn_ready held
