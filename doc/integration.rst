@@ -39,6 +39,36 @@ port budgets count from the mean clock arrival at the block's port
 registers, so the chip's clock tree latency to the pin adds to both sides of
 each chip-level path alike.
 
+The latencies measured on the routed layout of run pass-6 (flat timing,
+func mode, SS) are given in the following table. The block is not signed
+off at these figures, and the ``clk_core`` sinks miss the 595 ps target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - From the ``clk_core`` pin to
+     - Least
+     - Greatest
+   * - each lane's ``clk_core`` pin
+     - 278.4 ps
+     - 282.7 ps
+   * - the lanes' ``clk_core`` sinks
+     - 305.5 ps
+     - 605.7 ps
+   * - the lanes' divided sinks
+     - 581.7 ps
+     - 597.1 ps
+   * - the top's ``clk_core`` sinks
+     - 274.2 ps
+     - 649.5 ps
+   * - the top's ``clk_half`` sinks
+     - 543.5 ps
+     - 548.0 ps
+
+The least figures of the ``clk_core`` groups are the divider flops, which
+sit on the raw clock net near each clock pin.
+
 3 Divider synchronization
 =========================
 
@@ -197,11 +227,16 @@ block's port budgets, which are given in the following table.
 =======
 
 The block takes its supply from feed points on M7 at the chip's bump pitch.
-The chip connects VDD and VSS at those points. The static IR-drop limit of 3%
-per rail is met inside the block, 1.0% in the lanes and 2.0% in the top, from
-those feed points. The chip's drop to the feed points comes on top of it. The
-block's power is to be measured from its sustained workload, and its 21
-macros are assumed at 43 mW in all.
+The chip connects VDD and VSS at those points: 48 points a net, one at each
+site of a 50 um grid of 12 x 4 sites centred on the core, whose coordinates
+stand in ``signoff/snap_top.toml`` (``[power]``). The static IR-drop limit
+of 3% per rail is split into 1.0% in the lanes and 2.0% in the top, from
+those feed points, and the chip's drop to the feed points comes on top of
+it. On the layout of run pass-6 the lanes drop 0.27% and the top 2.31% on
+VDD and 2.03% on VSS, so the top misses its share, worst in the journal
+column. Each lane draws 10.26 mW in the sustained workload at TT, and the
+21 macros are assumed at 43 mW in all; at the block's 235 mW of run pass-3
+a feed point carries about 7 mA.
 
 7 Timing views
 ==============
@@ -209,9 +244,12 @@ macros are assumed at 43 mW in all.
 The hand-off holds constraints for the func and shift modes and the lane
 partition's abstract. The abstract refers the lane's checks to its
 ``clk_core`` pin, while its write-detect and state-read ports are sampled on
-the lane's divided clocks. Where the abstract does not keep the divided
-capture edge, the top's constraints carry a multicycle of 4 or 2 on those
-ports against ``clk_core``, with the reason beside it. The flat timing of all
+the lane's divided clocks. Its timing view carries arcs at those pins
+referred to ``clk_core`` with the divided clock's insertion included, every
+arc conditioned on ``test_mode``, so one view a corner serves both modes.
+The top's constraints carry a multicycle of 4 or 2 on those ports against
+``clk_core`` for the divided capture edge, each with its reason and a
+bench assertion. The flat timing of all
 eight lanes with the top, against the real divided clocks, is the reference
 for chip integration. Its report gives slack and skew at every ratio
 crossing.

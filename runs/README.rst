@@ -146,6 +146,36 @@ belong to routing. Cells follow the
      - not run
      - 52,505
      - `pass-4 <pass-4.rst>`_
+   * - pass-5
+     - snap_top
+     - global route (not routed)
+     - -34.0 (global-route estimates)
+     - -6,187.9
+     - met at FF after repair
+     - 0, after 57 overflow rounds
+     - not run
+     - 54,124
+     - `pass-5 <pass-5.rst>`_
+   * - pass-6
+     - snap_lane
+     - detailed route, ECO, GDS, views
+     - +9.5 (sign-off, all modes and corners)
+     - 0.0
+     - +3.8 (sign-off)
+     - none left to the router
+     - 0
+     - 19,362
+     - `pass-6 <pass-6.rst>`_
+   * - pass-6
+     - snap_top
+     - detailed route, ECO, GDS, views
+     - -87.6 routed before the ECO, +2.4 after it (flow, SS)
+     - 0.0 after the ECO
+     - -26.3 at FF (func), -45.3 at SS (shift), sign-off
+     - 0, after 51 overflow rounds
+     - 0
+     - 53,960
+     - `pass-6 <pass-6.rst>`_
 
 2 Bench and sign-off runs
 =========================
@@ -252,3 +282,45 @@ table.
      - ``signoff run signoff/snap_lane.toml -j 3 --record`` (pass-4)
      - **SIGNOFF PASS**, 26 checks
      - setup +2.7 ps, hold +2.0 ps, power 9.23 mW, IR drop 0.24%
+   * - snap_lane
+     - ``signoff run signoff/snap_lane.toml --only mutants -j 4`` (mutants-4)
+     - PARTIAL, mutants pass
+     - 28 of 30 and 20 of 20 caught; by the top bench alone 26 of 30
+       (86.7%) and 18 of 20
+   * - snap_lane
+     - ``signoff run signoff/snap_lane.toml --release -j 4`` (mutants-4,
+       pass-4 database)
+     - **SIGNOFF PASS**, 27 checks at a release
+     - mutants 26 of 30 and 18 of 20 by the top bench alone, setup +2.7 ps,
+       hold +2.0 ps
+   * - both
+     - ``signoff run signoff/snap_top.toml --only design,bench``,
+       ``signoff run signoff/snap_lane.toml --only design,bench`` and
+       ``signoff run signoff/snap_top.toml --only mutants`` (mutants-4)
+     - PARTIAL, all pass
+     - journal_cycles_per_8_segments 18, stall_percent 8.46; top 29 of 30
+       and 19 of 20 caught
+   * - snap_lane
+     - ``signoff run signoff/snap_lane.toml -j 3 --record`` (pass-6)
+     - **SIGNOFF PASS**, 26 checks
+     - setup +9.5 ps, hold +3.8 ps, power 10.26 mW, IR drop 0.27%
+   * - snap_top
+     - ``signoff run signoff/snap_top.toml -j 8 --record`` (pass-6)
+     - FAIL, 23 passed; failed macros (lane abstract) and sdc (a stale
+       pending row, removed); open ir, slack, clocks, electrical
+     - power 248.5 mW, func setup met, func FF hold -26.3 ps, shift hold
+       -45.3 ps, 579 slew pins at SS; drc, lvs and routing pass
+   * - snap_top
+     - ``signoff run signoff/snap_top.toml --only ir`` (pass-6, feed
+       points of the banded grid)
+     - OPEN
+     - IR drop 2.31% VDD, 2.03% VSS
+   * - both
+     - ``make flat``, ``make insertion``, ``make check-lane-views`` and
+       ``make crossing-report`` on the pass-6 layout with both levels' SPEF
+     - 21 of 116 flat rows miss; insertion FAIL, 9 groups over 595 ps;
+       check-lane-views FAIL at the rst_qtr_n pins of lanes 5 to 7;
+       crossing report 1 of 50 rows missed
+     - lane crossings 16.0 to 28.2 ps, top crossing 82.5 ps at FF, lane
+       interfaces 26.3 to 40.2 ps (func); lanes' sinks to 605.7 ps, top's
+       to 649.5 ps

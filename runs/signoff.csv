@@ -3,34 +3,34 @@ snap_lane,bench_journal_cycles_per_8_segments,18
 snap_lane,bench_stall_percent,8.46
 snap_lane,bench_workload_end_ns,34827
 snap_lane,bench_workload_start_ns,4082.4
-snap_lane,cell_area_um2,3002.52
+snap_lane,cell_area_um2,3010.14
 snap_lane,core_area_um2,5152.57
 snap_lane,die_area_um2,5487.33
 snap_lane,excepted_endpoints,28
 snap_lane,exceptions,15
-snap_lane,hold_slack_ns,0.002006
+snap_lane,hold_slack_ns,0.003813
 snap_lane,max_delays_ns,10.8333
 snap_lane,period_ns,0.8333
-snap_lane,power_mw,9.23188
-snap_lane,setup_slack_ns,0.002725
+snap_lane,power_mw,10.2614
+snap_lane,setup_slack_ns,0.009518
 snap_lane,synth_cells,16481
 snap_lane,timed_endpoints,14322
-snap_lane,wire_length_um,138038
+snap_lane,wire_length_um,138532
 snap_top,bench_journal_cycles_per_8_segments,18
 snap_top,bench_stall_percent,8.46
 snap_top,bench_workload_end_ns,34827
 snap_top,bench_workload_start_ns,4082.4
-snap_top,cell_area_um2,8506.57
+snap_top,cell_area_um2,8622.71
 snap_top,core_area_um2,121926
 snap_top,die_area_um2,123676
-snap_top,excepted_endpoints,7136
+snap_top,excepted_endpoints,7040
 snap_top,exceptions,28
-snap_top,hold_slack_ns,-0.978657
+snap_top,hold_slack_ns,-0.045264
 snap_top,max_delays_ns,10.8333
 snap_top,multicycles,10
 snap_top,period_ns,0.8333
-snap_top,power_mw,235.024
-snap_top,setup_slack_ns,-0.522186
+snap_top,power_mw,248.518
+snap_top,setup_slack_ns,0.002426
 snap_top,synth_cells,39736
-snap_top,timed_endpoints,59248
-snap_top,wire_length_um,718408
+snap_top,timed_endpoints,62592
+snap_top,wire_length_um,753334
