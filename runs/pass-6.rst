@@ -434,8 +434,29 @@ in the flow. It needs a window with about 30 GB free.
 
 The scan shift simulation ran on both final databases and shifted all
 eight chains of each level. ``make views VIEWS_RUN=pass-6`` wrote and read
-back the hand-off views of this layout. The top's bench, coverage and
-mutants ran inside its sign-off run.
+back the hand-off views of this layout; its manifest (SHA-256 shortened
+here, bytes) names commit 04be503 with uncommitted records beside it:
+
+.. code-block:: text
+
+   snap_lane.gds        7bad9fa5bc6ddf07   29,294,700
+   snap_lane.v          839af8065fff7eba    2,231,275
+   snap_lane.lvs.v      ebbdae813d422c2b    4,313,282
+   snap_lane.spef       ee88ab5a586bab26   36,180,043
+   snap_lane.func.sdc   d38797e98ec7d18c        6,701
+   snap_lane.shift.sdc  e5fd7242939f6a28        5,485
+   snap_top.gds         edc228397c31bc2e  152,519,258
+   snap_top.v           37f862f0deb2cab5    7,359,940
+   snap_top.lvs.v       017843928a32dd51   23,406,736
+   snap_top.spef        1c96f86fefb4bc93  120,516,274
+   snap_top.func.sdc    acd7e2be154d98fc       10,189
+   snap_top.shift.sdc   a755335889e815a1        6,043
+   snap_lane.lef        d74183f1ac6ca123    1,016,495
+   snap_lane_SS.lib     13b54e98d8d71dbe    1,486,065
+   snap_lane_TT.lib     b48545844229ad77    1,483,882
+   snap_lane_FF.lib     1f66ea141c9fa79e    1,482,602
+
+The top's bench, coverage and mutants ran inside its sign-off run.
 
 8 Next pass
 ===========
