@@ -21,8 +21,9 @@ over the band above the lanes and buffers for the slew of its global
 routes, was routed with no violation and judged in full by the sign-off
 command. It misses its share of IR drop (2.31%), slew after detailed
 routing (579 pins), hold at FF at its own `clk_half` to `clk_core`
-crossing and hold in shift mode at the lanes' outputs, each listed in
-`signoff/pending` with its cause (`runs/pass-6.rst`). The block's
+crossing, hold in shift mode at the lanes' outputs, clock-pin slew at TT
+on one leaf net, and it was placed on the previous lane abstract; each
+miss is listed in `signoff/pending` with its cause (`runs/pass-6.rst`). The block's
 insertion delay from flat timing is 600 to 606 ps at the lanes' sinks and
 649.5 ps at the top's, against 595 ps. The RTL is frozen at commit
 c6ea8c0, with one change after the freeze (commit 6dda098, for the top's
