@@ -311,6 +311,11 @@ table.
      - power 248.5 mW, func setup met, func FF hold -26.3 ps, shift hold
        -45.3 ps, 579 slew pins at SS; drc, lvs and routing pass
    * - snap_top
+     - ``signoff run signoff/snap_top.toml --only macros,sdc`` (pass-6,
+       pending rows changed)
+     - PARTIAL, sdc passes, macros open under its row
+     -
+   * - snap_top
      - ``signoff run signoff/snap_top.toml --only ir`` (pass-6, feed
        points of the banded grid)
      - OPEN

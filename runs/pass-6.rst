@@ -251,7 +251,9 @@ the following verdicts.
 The sdc check failed only on its pending row, since nothing fails under
 it any more (the lanes' views carry the divided-clock arcs); the row is
 removed. The macros check failed on the lane abstract (below), which now
-has a row of its own. The top's power is 248.5 mW in the workload at TT
+has a row of its own. ``signoff run signoff/snap_top.toml --only
+macros,sdc`` with the rows changed gave PASS for sdc and OPEN for
+macros. The top's power is 248.5 mW in the workload at TT
 (pass-3: 235.0 mW), and its clock-pin slew at TT is 74.0 ps against 60 ps
 on 11 registers of the journal buffer that hang on one leaf net.
 
