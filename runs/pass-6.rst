@@ -428,8 +428,24 @@ was stopped when the free memory fell under 4 GB:
        Completing 10% with 0 violations.
        elapsed time = 00:01:35, memory = 19485.16 (MB).
 
-So neither its routing nor the DRT-1231 retry was judged, and it is not
-in the flow. It needs a window with about 30 GB free.
+It was run again once the sign-off runs had ended, with 41 GB free. The
+detailed router stopped twice on a pin that the ECO had not touched, each
+time after the nets named before had been stripped and routed again:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_port6.beat_data_q\[31\]_reg/SE does not have access point
+   [INFO FLW-0054] detailed routing attempt 0 took 444 s
+   [WARNING FLW-0065] net16064: no access point (DRT-1231), its wire removed and routed again
+   [INFO DRT-0199]   Number of violations = 6582.
+   [INFO DRT-0199]   Number of violations = 1219.
+   [ERROR DRT-1231] Pin u_port4.beat_data_q\[44\]_reg/SI does not have access point
+   [INFO FLW-0054] detailed routing attempt 1 took 2411 s
+
+The second attempt routed the scan-enable net again in full and took
+40 minutes for two iterations, and the trial was stopped at the start of
+the third attempt. The ECO is therefore not in the flow, and the stops
+on untouched pins of the lane ports' scan flops are its next question.
 
 7 What was not run
 ==================
