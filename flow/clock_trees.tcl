@@ -19,9 +19,11 @@ estimate_parasitics -placement
 # mux trees, the divider flops would be delayed to the mux branches'
 # insertion and the divided clocks would start late by that much.
 #
-# SRAM clock pins are taken off the tree first and hung on the nearest leaf
-# of the register tree after it: the tree builder gives macros a tree of
-# their own, clocked well ahead of the registers.
+# SRAM clock pins are taken off the tree first and hung after it, in the
+# cts stage, on buffers of their own beside the nearest leaf of the
+# register tree: the tree builder gives macros a tree of their own, clocked
+# well ahead of the registers.
+#
 # Clock pins that no trunk starts from get a root buffer of their own
 foreach name $clock_port_buffers {
   buffer_clock_port $name $clock_root_buffer
@@ -38,6 +40,11 @@ clock_tree_synthesis -clk_nets $tree_nets \
   -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable {*}$clock_tree_options
 
-attach_to_leaves $detached
+# The pins are hung on the tree in the cts stage, on its placement
+# parasitics. Each pin's instance records the net that it left.
+foreach {iterm net_name} $detached {
+  odb::dbStringProperty_create [$iterm getInst] detached_clock_net \
+    "[[$iterm getMTerm] getName] $net_name"
+}
 
 save_stage 5_0_trees.odb

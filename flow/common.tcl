@@ -350,10 +350,16 @@ proc detach_clock_pins {patterns} {
   return $detached
 }
 
-# Each pin goes to the output net of the nearest leaf buffer of the tree
-# that now hangs from its old net
-proc attach_to_leaves {detached} {
+# Each pin gets a buffer of its own, driven from the input net of the
+# nearest leaf buffer of the tree that now hangs from its old net. Hung on
+# the leaf's output in pass-6, two journal memories and twelve registers
+# shared one leaf: the memories' pins and wire put that leaf's sinks 55 to
+# 70 ps behind its input, the top's latest sinks by 30 ps, and its
+# registers' clock-pin slew over the limit at TT.
+proc attach_to_leaves {detached buffer} {
   set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set attached {}
   foreach {iterm net_name} $detached {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -373,11 +379,20 @@ proc attach_to_leaves {detached} {
     if {$best eq ""} {
       utl::error FLW 14 "no leaf buffer of $net_name for [[$iterm getInst] getName]"
     }
-    set leaf_net [[$best findITerm Y] getNet]
-    $iterm connect $leaf_net
-    utl::info FLW 15 [format "%s/%s on %s, %.1f um away" [[$iterm getInst] getName] \
-      [[$iterm getMTerm] getName] [$best getName] \
-      [expr {$best_distance / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
+    $iterm connect [[$best findITerm A] getNet]
+    lappend attached "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+    utl::info FLW 15 [format "%s on a buffer of its own from %s's input, %.1f um away" \
+      [lindex $attached end-2] [$best getName] [expr {$best_distance / double($dbu)}]]
+  }
+
+  # insert_buffer stops with EST-0104 on a net that changed since the last
+  # estimate
+  estimate_parasitics -placement
+  foreach {pin_name x y} $attached {
+    set instance [string map {. _ / _} [file dirname $pin_name]]
+    insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin_name] -location [list $x $y] \
+      -buffer_name clkbuf_macro_$instance -net_name clknet_macro_$instance
   }
 }
 

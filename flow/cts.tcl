@@ -10,6 +10,22 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
 # ============================================================================
+# Macro clock pins
+# ============================================================================
+
+set detached {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set property [odb::dbStringProperty_find $inst detached_clock_net]
+  if {$property eq "NULL"} continue
+  lassign [$property getValue] mterm net_name
+  lappend detached [$inst findITerm $mterm] $net_name
+  odb::dbProperty_destroy $property
+}
+attach_to_leaves $detached [lindex $clock_buffers 0]
+detailed_placement
+estimate_parasitics -placement
+
+# ============================================================================
 # Trunk
 # ============================================================================
 
@@ -29,9 +45,10 @@ if {[llength $clock_trunk_nets]} {
     -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_trunk_options
 }
 
-# Spines are placed by script where the level has them
+# Spines are placed by script where the level has them. The file also
+# gives match_test_pins, which both levels use.
+source flow/clock_spine.tcl
 if {[info exists clock_spines]} {
-  source flow/clock_spine.tcl
   foreach {port block_pins local_pins y} $clock_spines {
     build_clock_spine $port $block_pins $local_pins $y
   }

@@ -269,6 +269,17 @@ if {$level eq "snap_top"} {
     }
     align_macro $inst
   }
+  # The channel between the two pairs faces the memories' backs and carries
+  # no pin. Pass-6's tree placed its journal buffers there, between two
+  # rows of feed points and with M1 rails 6 um long, and the top's worst
+  # drop (16.2 mV against 12 to 14 around it) lay in it. It holds no cell.
+  set journals [find_macros $journal_master $journal_name]
+  set west_box [[dict get $journals 1] getBBox]
+  set east_box [[dict get $journals 2] getBBox]
+  odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] [$east_box yMax]
+  utl::info FLW 74 [format "journal back channel x %.2f to %.2f um kept free of cells" \
+    [expr {[$west_box xMax] / double($dbu)}] [expr {[$east_box xMin] / double($dbu)}]]
+
   set header_y [expr {$journal_y - $header_gap - $header_height}]
   foreach inst [dict values [find_macros $header_master {.}]] {
     place_macro_at $inst $column_x $header_y MY

@@ -18,6 +18,13 @@ set_routing_rules
 # Global routing
 # ============================================================================
 
+# The kit's slew limit (default_max_transition of the cell libraries, ps),
+# and the share of it that the slew step below keeps free
+set slew_limit 320.0
+if {![info exists slew_step_margin]} {
+  set slew_step_margin 0
+}
+
 # Resistance-aware layer assignment puts long nets on the upper layers: on
 # the top of pass-1 it took the worst slack before repair from -178 ps on
 # 793 endpoints to -80 ps on 2
@@ -48,7 +55,33 @@ set margin 15
 if {[info exists repair_margin]} {
   set margin $repair_margin
 }
+# Pins of hardened blocks whose view times them with one input slew get a
+# buffer beside them, so that their edge is as sharp as the view assumes.
+# Pass-6's rst_qtr_n reached lanes 5 to 7 with slow edges, and flat timing
+# read 54 to 86 ps less slack there than the lane's view.
+if {[info exists block_pin_buffers]} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach pin [get_pins $block_pin_buffers] {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set name [string map {/ _} [get_full_name $pin]]
+    insert_buffer -buffer_cell $port_buffer -load_pins [list $pin] \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+      -buffer_name pin_buffer_$name
+  }
+  detailed_placement
+  utl::info FLW 77 "[llength [get_pins $block_pin_buffers]] block pins buffered"
+}
+
+# Case analysis hides the held inputs from repair_design, as in placement,
+# though their nets reach every clock mux: pass-6's routed top read 676 ps
+# of slew on test_mode at the core mux. They are repaired free, then the
+# constraints are read again.
+foreach {port value} $held_inputs {
+  unset_case_analysis [get_ports $port]
+}
 repair_design -slew_margin $margin -cap_margin $margin
+read_flow_constraints
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 
@@ -73,10 +106,15 @@ if {[info exists repair_on_placement] && $repair_on_placement} {
 # A repair on placement estimates misses the detours of the global routes.
 # On pass-5's top 1,142 pins read over the slew limit on the routes, most of
 # them two-load nets of x1 scan flops with 250 to 400 um of routed wire.
-# Each net still over the limit gets a strong buffer beside its driver, and
-# the new nets are routed incrementally.
+# Each net still over the limit, less a margin, gets a strong buffer beside
+# its driver, and the new nets are routed incrementally. The margin covers
+# the routed extraction's coupling and vias, which the estimates leave out.
 if {[info exists repair_on_placement] && $repair_on_placement} {
   estimate_parasitics -global_routing
+  foreach {port value} $held_inputs {
+    unset_case_analysis [get_ports $port]
+  }
+  set_max_transition [expr {(100.0 - $slew_step_margin) / 100.0 * $slew_limit}] [current_design]
   set violators [report_file grt electrical_routes.txt]
   report_check_types -max_slew -violators > $violators
   set channel [open $violators]
@@ -100,7 +138,10 @@ if {[info exists repair_on_placement] && $repair_on_placement} {
     if {[llength $driver] != 1 || [get_property [get_cells -of_objects $driver] is_memory]} continue
     dict set slew_nets [get_full_name $net] [get_full_name $driver]
   }
-  utl::info FLW 62 "[dict size $slew_nets] nets over the slew limit on global-route estimates"
+  utl::info FLW 62 [format "%d nets over %.0f ps of slew on global-route estimates" \
+    [dict size $slew_nets] [expr {(100.0 - $slew_step_margin) / 100.0 * $slew_limit}]]
+  set_max_transition $slew_limit [current_design]
+  read_flow_constraints
 
   global_route -start_incremental
   set count 0

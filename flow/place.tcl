@@ -17,6 +17,20 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 # Global placement
 # ============================================================================
 
+# Cells that start a clock take the master that the level names for them
+if {[info exists clock_source_masters]} {
+  foreach {pattern master} $clock_source_masters {
+    set cells [get_cells -quiet $pattern]
+    if {![llength $cells]} {
+      utl::error FLW 71 "clock_source_masters: $pattern matches no cell"
+    }
+    foreach cell $cells {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      utl::info FLW 70 "[get_full_name $cell] is now $master"
+    }
+  }
+}
+
 scan_release_inputs
 global_placement -timing_driven -density $place_density
 

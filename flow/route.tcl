@@ -51,7 +51,26 @@ if {[info exists unroutable_blocks]} {
     }
   }
 }
-global_route -resistance_aware -allow_congestion -congestion_report_file [report_file route congestion.rpt]
+# The router follows the global routes that the grt stage saved with its
+# database, on which that stage repaired slew and timing. Pass-6 routed the
+# top globally again here, from scratch: that route detoured nets which the
+# grt stage had kept short (a 53 um two-load net went round 300 um of M2
+# and M3), and 579 pins broke the slew limit after detailed routing where
+# the grt stage's routes left 12. A block taken off its nets (below) needs
+# new guides, so the global route runs again only then.
+set guided 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[llength [$net getGuides]]} {
+    incr guided
+  }
+}
+if {$guided == 0} {
+  utl::error FLW 72 "5_2_grt.odb holds no global routes"
+}
+utl::info FLW 73 "$guided nets with global routes from the grt stage"
+if {[llength $detached]} {
+  global_route -resistance_aware -allow_congestion -congestion_report_file [report_file route congestion.rpt]
+}
 
 for {set attempt 0} {$attempt < 3} {incr attempt} {
   set attempt_log [report_file route detailed_route_$attempt.log]

@@ -174,6 +174,26 @@ set clock_balance_roots {
   clk_qtr  u_quarter_mux.u_cell/B2
 }
 set clock_delay_buffer  BUFx4_ASAP7_75t_SL
+
+# Shift mode keeps the functional balance: the test clock's input of each
+# mux is delayed to the arrival at its functional input. Without this the
+# lane's registers ran ahead of their functional timing by the core tree's
+# delay buffers in shift mode, and the top's port registers missed hold by
+# up to 45 ps in pass-6 (runs/pass-6.rst, section 4.3).
+set test_clock_pairs {
+  u_core_mux.u_cell/B2    u_core_mux.u_cell/A2
+  u_half_mux.u_cell/B2    u_half_mux.u_cell/A2
+  u_quarter_mux.u_cell/B2 u_quarter_mux.u_cell/A2
+}
+
+# The divider flops start the divided clocks, whose insertion sets the
+# lane's (the core tree is delayed to it). Synthesis gives them its first
+# flavour at x1 (DFFHQNx1, LVT), 68 ps from clock to QN at SS in pass-6;
+# they are swapped for the strongest SLVT twin before placement.
+set clock_source_masters {
+  u_divider.half_q_reg    DFFHQNx3_ASAP7_75t_SL
+  u_divider.quarter_q_reg DFFHQNx3_ASAP7_75t_SL
+}
 set detached_clock_pins {}
 set clock_trunk_nets    {}
 set clock_trunk_options {}

@@ -145,6 +145,12 @@ set repair_on_placement 1
 # above the lanes: slew and capacitance are repaired with 30% to spare
 set repair_margin 30
 set slew_buffer   BUFx6f_ASAP7_75t_L
+# The slew step at global route buffers every net over 85% of the limit on
+# the global routes' estimates, for the coupling and vias that the routed
+# extraction adds
+set slew_step_margin 15
+# The lanes' views time their divided-clock reset pins with one input slew
+set block_pin_buffers {u_lane*/rst_half_n u_lane*/rst_qtr_n}
 
 # The global router gives the clock nets that clock no register directly
 # (the spines and the upper levels of the trees) M6 and M7, and the
@@ -265,3 +271,12 @@ set hold_pin_uncertainty {
   u_journal_buffer.u_*.u_macro/clk  25
 }
 set block_clock_pins    {u_lane*/clk_core}
+
+# Pass-6's routed top missed hold at FF by 26.3 ps at its clk_half to
+# clk_core crossing, whose skew grew from 46.0 ps at SS to 82.5 ps at FF:
+# the delay buffers ahead of the divider shrink more at FF than the wire
+# of the clk_core spine and tree. The repair at TT and FF takes 40 ps of
+# hold uncertainty on that crossing (launching clock, capturing clock, ps).
+set hold_crossing_uncertainty {
+  clk_half clk_core 40
+}

@@ -8,8 +8,9 @@ module clock_buffer (
 );
 
   // The generated clocks are declared on this cell's output pin, so the cell
-  // is instantiated by name and must survive synthesis.
-  BUFx6f_ASAP7_75t_L u_cell (
+  // is instantiated by name and must survive synthesis. It is SLVT like the
+  // trees' buffers, since it lies on the divided clocks' insertion path.
+  BUFx6f_ASAP7_75t_SL u_cell (
     .A (clk_in),
     .Y (clk_out)
   );

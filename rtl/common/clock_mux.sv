@@ -16,8 +16,10 @@ module clock_mux (
     .Y (test_mode_n)
   );
 
-  // test_mode is static in both modes, so an AND-OR mux is glitch free here
-  AO22x2_ASAP7_75t_L u_cell (
+  // test_mode is static in both modes, so an AND-OR mux is glitch free here.
+  // The cell is SLVT like the clock buffers: it lies on every clock path of
+  // the level, so its delay counts into the block's insertion.
+  AO22x2_ASAP7_75t_SL u_cell (
     .A1 (test_mode),
     .A2 (clk_test),
     .B1 (test_mode_n),
