@@ -11,23 +11,38 @@
 # tree's spread, which is widest at the slower corners.
 source flow/common.tcl
 
+# The shift mode's repair comes last. The functional constraints hold
+# clk_test by case analysis, and pass-7's first lane missed shift hold at
+# FF by 1.9 ps on 12 endpoints, inputs whose budget counts from the core
+# tree and whose registers hang on the half tree, which is later in shift
+# mode at FF.
 if {![info exists ::env(HOLD_CORNER)]} {
   set input 5_cts.odb
-  foreach corner [list TT $fast_corner] {
-    exec env LEVEL=$level BUILD_ROOT=$build_root HOLD_CORNER=$corner \
-      HOLD_INPUT=$input HOLD_OUTPUT=5_1_cts_$corner.odb \
+  set outputs {}
+  foreach {corner mode} [list TT func $fast_corner func $fast_corner shift] {
+    set output 5_1_cts_${corner}_$mode.odb
+    exec env LEVEL=$level BUILD_ROOT=$build_root HOLD_CORNER=$corner HOLD_MODE=$mode \
+      HOLD_INPUT=$input HOLD_OUTPUT=$output \
       openroad -no_init -exit flow/cts_fast.tcl >@ stdout 2>@ stderr
-    set input 5_1_cts_$corner.odb
+    lappend outputs $output
+    set input $output
   }
   file rename -force $build_dir/$input $build_dir/5_1_cts_fast.odb
-  file delete $build_dir/5_1_cts_TT.odb
+  foreach output [lrange $outputs 0 end-1] {
+    file delete $build_dir/$output
+  }
   exit
 }
 
 set corner $::env(HOLD_CORNER)
+set mode   $::env(HOLD_MODE)
 open_stage $::env(HOLD_INPUT) $corner
 set ::clock_tree_built 1
-read_flow_constraints
+if {$mode eq "shift"} {
+  read_constraints $sdc_shift
+} else {
+  read_flow_constraints
+}
 set_wire_estimates
 set_dont_use $dont_use_cells
 if {[info exists hold_delay_cells]} {
@@ -46,21 +61,29 @@ if {[info exists hold_pin_uncertainty]} {
 
 # Crossings whose skew changes most between placement and routing, as
 # pairs of launching and capturing clock
-if {[info exists hold_crossing_uncertainty]} {
+if {[info exists hold_crossing_uncertainty] && $mode eq "func"} {
   foreach {launch capture value} $hold_crossing_uncertainty {
     set_clock_uncertainty -hold $value -from [get_clocks $launch] -to [get_clocks $capture]
   }
 }
 
+# The shift mode's margin is smaller: with the functional margin, the
+# lane's shift repair put 210 buffers at its port inputs for 12 endpoints
+# that missed by up to 1.9 ps, and detailed routing stopped converging
+# with 103 violations
+set margin $hold_margin
+if {$mode eq "shift"} {
+  set margin 4
+}
 report_worst_slack -min -digits 1
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $margin
 detailed_placement
-check_placement -verbose -report_file_name [report_file cts_fast check_placement_$corner.txt]
+check_placement -verbose -report_file_name [report_file cts_fast check_placement_${corner}_$mode.txt]
 
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
-report_timing_summary cts_fast_$corner
-report_cell_count cts_fast_$corner
-report_checks -path_delay min -group_path_count 5 -digits 1 > [report_file cts_fast hold_$corner.txt]
+report_timing_summary cts_fast_${corner}_$mode
+report_cell_count cts_fast_${corner}_$mode
+report_checks -path_delay min -group_path_count 5 -digits 1 > [report_file cts_fast hold_${corner}_$mode.txt]
 
 save_stage $::env(HOLD_OUTPUT)

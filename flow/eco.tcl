@@ -75,6 +75,36 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
   }
 }
 
+# Drivers of nets still over the slew limit take their SLVT twin, flops
+# too: the stronger output stage of the same footprint brings a net a
+# little over the limit back under it
+set violators [report_file eco electrical_before.txt]
+report_check_types -max_slew -violators > $violators
+set channel [open $violators]
+set drivers {}
+foreach line [split [read $channel] "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin is_clock]} continue
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] == 1} {
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+  }
+}
+close $channel
+set moves 0
+foreach name [dict keys $drivers] {
+  set cell [get_cells $name]
+  set master [get_property $cell ref_name]
+  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavour]} continue
+  if {[string match *_buffer.u_cell $name] || [string match u_divider.* $name]} continue
+  set twin [get_lib_cells -quiet */${stem}SL]
+  if {![llength $twin]} continue
+  replace_cell $cell [lindex $twin 0]
+  incr moves
+}
+utl::info FLW 80 "[dict size $drivers] drivers of nets over the slew limit, $moves swapped for SLVT"
+
 set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -272,13 +272,10 @@ if {$level eq "snap_top"} {
   # The channel between the two pairs faces the memories' backs and carries
   # no pin. Pass-6's tree placed its journal buffers there, between two
   # rows of feed points and with M1 rails 6 um long, and the top's worst
-  # drop (16.2 mV against 12 to 14 around it) lay in it. It holds no cell.
+  # drop (16.2 mV against 12 to 14 around it) lay in it. It gets no rows
+  # (below, once the taps are in).
   set journals [find_macros $journal_master $journal_name]
-  set west_box [[dict get $journals 1] getBBox]
-  set east_box [[dict get $journals 2] getBBox]
-  odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] [$east_box yMax]
-  utl::info FLW 74 [format "journal back channel x %.2f to %.2f um kept free of cells" \
-    [expr {[$west_box xMax] / double($dbu)}] [expr {[$east_box xMin] / double($dbu)}]]
+  set back_channel [list [[dict get $journals 1] getBBox] [[dict get $journals 2] getBBox]]
 
   set header_y [expr {$journal_y - $header_gap - $header_height}]
   foreach inst [dict values [find_macros $header_master {.}]] {
@@ -433,5 +430,31 @@ if {$level eq "snap_top"} {
 tapcell -distance $tap_distance \
   -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Rows of the journal back channel, with their end caps, taken out
+if {[info exists back_channel]} {
+  lassign $back_channel west_box east_box
+  set removed 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < [$west_box xMax] || [$box xMax] > [$east_box xMin]} continue
+    if {[$box yMax] <= [$west_box yMin] || [$box yMin] >= [$west_box yMax]} continue
+    odb::dbRow_destroy $row
+    incr removed
+  }
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] >= [$west_box xMax] && [$box xMax] <= [$east_box xMin]
+        && [$box yMax] > [$west_box yMin] && [$box yMin] < [$west_box yMax]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  if {!$removed} {
+    utl::error FLW 78 "no rows found in the journal back channel"
+  }
+  utl::info FLW 74 [format "%d rows taken out of the journal back channel, x %.2f to %.2f um" $removed \
+    [expr {[$west_box xMax] / double($dbu)}] [expr {[$east_box xMin] / double($dbu)}]]
+}
 
 save_stage 2_floorplan.odb

@@ -140,9 +140,14 @@ if {[info exists repair_on_placement] && $repair_on_placement} {
   }
   utl::info FLW 62 [format "%d nets over %.0f ps of slew on global-route estimates" \
     [dict size $slew_nets] [expr {(100.0 - $slew_step_margin) / 100.0 * $slew_limit}]]
-  set_max_transition $slew_limit [current_design]
-  read_flow_constraints
 
+  # The buffers go in on placement estimates, so that no insertion calls
+  # the router: with the routes' estimates, the parasitic update after an
+  # insertion routed the dirty nets one by one and stopped on a data net
+  # with GRT-0183 (heap underflow in the maze router). The new and changed
+  # nets are then routed together at the end of the incremental route, or
+  # the level is routed again in full if that stops.
+  estimate_parasitics -placement
   global_route -start_incremental
   set count 0
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -155,8 +160,18 @@ if {[info exists repair_on_placement] && $repair_on_placement} {
     incr count
   }
   detailed_placement
-  global_route -end_incremental -resistance_aware -allow_congestion \
-    -congestion_report_file [report_file grt congestion_slew.rpt]
+  if {[catch {global_route -end_incremental -resistance_aware -allow_congestion \
+        -congestion_report_file [report_file grt congestion_slew.rpt]} error]} {
+    utl::warn FLW 79 "incremental route after the slew buffers stopped ($error), routed again in full"
+    global_route -resistance_aware -allow_congestion \
+      -congestion_report_file [report_file grt congestion_slew.rpt]
+  }
+
+  # The constraints are read again only now. A trial that read them ahead
+  # of the incremental route stopped in it with GRT-0183 (heap underflow in
+  # the router) as a buffer went in.
+  set_max_transition $slew_limit [current_design]
+  read_flow_constraints
 }
 check_placement -verbose -report_file_name [report_file grt check_placement.txt]
 global_connect
