@@ -19,7 +19,15 @@ source flow/common.tcl
 if {![info exists ::env(HOLD_CORNER)]} {
   set input 5_cts.odb
   set outputs {}
-  foreach {corner mode} [list TT func $fast_corner func $fast_corner shift] {
+  # A level with hardened blocks leaves the shift session out: on pass-7's
+  # top it put 2,562 hold buffers in, besides 4,138 from the functional
+  # sessions, and the first global route then slowed to 40 s an overflow
+  # round and was stopped
+  set sessions [list TT func $fast_corner func]
+  if {![llength $hard_blocks]} {
+    lappend sessions $fast_corner shift
+  }
+  foreach {corner mode} $sessions {
     set output 5_1_cts_${corner}_$mode.odb
     exec env LEVEL=$level BUILD_ROOT=$build_root HOLD_CORNER=$corner HOLD_MODE=$mode \
       HOLD_INPUT=$input HOLD_OUTPUT=$output \
