@@ -176,6 +176,26 @@ belong to routing. Cells follow the
      - 0
      - 53,960
      - `pass-6 <pass-6.rst>`_
+   * - pass-7
+     - snap_lane
+     - detailed route, ECO, GDS, views
+     - +12.4 (sign-off, all modes and corners)
+     - 0.0
+     - +1.1 (sign-off)
+     - none left to the router
+     - 0
+     - 19,038
+     - `pass-7 <pass-7.rst>`_
+   * - pass-7
+     - snap_top
+     - detailed route, ECO, GDS
+     - +1.4 after the ECO (flow, SS)
+     - 0.0 after the ECO
+     - -16.1 at FF (func), -20.2 at FF (shift), sign-off
+     - 0 after the first global route (4 min 42 s)
+     - 1
+     - 54,684
+     - `pass-7 <pass-7.rst>`_
 
 2 Bench and sign-off runs
 =========================
@@ -320,6 +340,22 @@ table.
        points of the banded grid)
      - OPEN
      - IR drop 2.31% VDD, 2.03% VSS
+   * - snap_lane
+     - ``signoff run signoff/snap_lane.toml -j 3 --record`` (pass-7, first
+       lane build)
+     - FAIL, 26 passed; failed slack (shift hold -1.9 ps at FF)
+     - setup +2.8 ps
+   * - snap_lane
+     - ``signoff run signoff/snap_lane.toml -j 3 --record`` (pass-7)
+     - **SIGNOFF PASS**, 27 checks
+     - setup +12.4 ps, hold +1.1 ps, power 10.17 mW, IR drop 0.32%
+   * - snap_top
+     - ``signoff run signoff/snap_top.toml --only slack,electrical,ir,macros``
+       (pass-7)
+     - FAIL; macros fails only on its stale pending row (removed); open ir,
+       slack, electrical
+     - func setup met, func FF hold -16.1 ps, shift hold -20.2 ps at FF,
+       11 slew pins at SS, IR drop 2.012% VDD, 2.002% VSS
    * - both
      - ``make flat``, ``make insertion``, ``make check-lane-views`` and
        ``make crossing-report`` on the pass-6 layout with both levels' SPEF

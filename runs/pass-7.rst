@@ -164,3 +164,204 @@ share. Its clock-tree check now meets the ``clk_core`` sinks' budget
 (317.4 against 320), and still misses the divided roots' (179.7 and
 209.0 ps against 120). The scan shift simulation shifted all eight chains
 of the final lane (557 cycles).
+
+4 Top
+=====
+
+4.1 Flow figures
+----------------
+
+The top was built from its floorplan on the third lane's views, with the
+lane's later stages held by ``make -o`` once ``flow/cts_fast.tcl`` had
+changed for the top (section 2). Its figures by stage, with pass-6's
+beside them, are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - WNS (ps)
+     - pass-6
+   * - placement with scan
+     - 44,720
+     - +11.3
+     - -53.8 (44,700 cells)
+   * - clock tree, SS repair
+     - 47,733
+     - +0.4
+     - +4.3 (47,600)
+   * - hold repair at TT, then FF
+     - 51,871 (+1,893, +2,245)
+     - hold +4.2 at FF
+     - 51,372 (+3,772 at FF)
+   * - global route, repair and slew buffers
+     - 54,684
+     - -35.3, 405 endpoints, TNS -5,064.3
+     - -34.9, 462 endpoints
+
+The first build of the top also ran the shift session of the hold repair,
+which added 2,562 buffers (shift hold at FF -14.8 ps on placement
+estimates before it). Its first global route then slowed to 40 s an
+overflow round in its first nine rounds, and it was stopped; the top now
+leaves that session out. The second build's first global route took
+4 min 42 s with no overflow left (pass-6: 10 min).
+
+At CTS on placement parasitics the top's ``clk_core`` sinks reach
+588.1 ps at the latest (pass-6: 629.5 ps), with the lanes' sinks at
+527.3 to 529.8 ps (pins at 234.7 to 237.2 ps plus the lane's 292.6 ps);
+on the global route's estimates they reach 597.0 ps. The memory clock
+pins hang on buffers of their own.
+
+The slew step buffered 837 nets over 272 ps on the global routes, and 35
+pins stay over 320 ps on the final global route (pass-6: 12). The worst
+are of a kind that a buffer beside the driver does not mend: the two
+``wd_in`` pins of the header store on a four-load net 618 um across
+(3.07 ns), and ``test_mode`` at lanes 5 to 7 (0.72 to 1.01 ns). On
+ASAP7's lower metals such nets need repeaters along their length, which a
+repair on placement estimates does not see; ``repair_design
+-max_wire_length`` at placement and global route is the next pass's
+change.
+
+4.2 Routing, ECO and sign-off
+-----------------------------
+
+The route stage read the grt stage's global routes of 61,947 nets and
+routed them in 64 iterations (49 minutes at 12 threads, peak 30 GB). One
+M2 spacing violation is left, beside the bitmap memory
+``u_bitmap5.u_bank0`` on a net of ``u_bitmap5.u_scanner``:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 22447.
+   [INFO DRT-0199]   Number of violations = 3122.
+   [INFO DRT-0199]   Number of violations = 1926.
+   [INFO DRT-0199]   Number of violations = 96.
+   [INFO DRT-0199]   Number of violations = 1.
+
+The ECO's hold session at FF started from -30.4 ps and swapped 372 cells
+for slower twins in six rounds, leaving -16.1 ps with 200 or more
+endpoints failing. Its setup rounds swapped 511 cells for SLVT and met
+setup on the routed extraction (+1.4 ps), and 15 of the 17 drivers of
+nets over the slew limit took their SLVT twin. The final top holds 54,684
+cells (9.7% SLVT), so the block holds 206,988 (8 x 19,038 + 54,684).
+
+The top was judged by ``signoff run signoff/snap_top.toml --only
+slack,electrical,ir,macros -j 6 --out build/signoff/snap_top_p7`` only,
+since a full run would not have ended within the session. Drc, lvs,
+routing, clocks, the function checks and the rest were not run on this
+layout.
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 228 s
+         fail slew/func/SS: 11 pins over; worst
+         u_collection.u_quad0.out_payload_q[235]_reg/D 0.3787 ns
+   OPEN  slack        33 of 36 items passed, 228 s
+         fail hold/func/FF: -0.016138 ns, u_divider.half_q_reg/QN to
+         u_round.command_q[2]_reg/D; 621 of 30814 endpoints miss
+         fail hold/shift/TT: -0.010171 ns, sr2_rsp_data[200] to
+         u_lane2/sr_rsp_data[200]; 562 of 30876 endpoints miss
+         fail hold/shift/FF: -0.020166 ns, sr2_rsp_data[200] to
+         u_lane2/sr_rsp_data[200]; 2771 of 30876 endpoints miss
+   FAIL  macros       19 of 20 items passed, 293 s
+         fail pending/*: nothing fails under the pending row
+         snap_top:macros: remove the row
+
+The results are the following.
+
+- Slew. Keeping the grt stage's routes took the pins over the limit at SS
+  from 579 to 11 (worst 378.7 ps). The rest are long nets of the
+  collection tree.
+- IR drop. 2.012% on VDD (14.1 mV, at a clock buffer at x 579.7 um,
+  y 147.7 um) and 2.002% on VSS, against 2.0% (pass-6: 2.31% and 2.03%).
+  With no cells in the journal back channel, pass-6's hot spot there is
+  gone, and the worst points now lie east of the last column of feed
+  points and in the band above the lanes.
+- Macros. The top was placed on the lane's final abstract and every item
+  of the check passes; its pending row is removed.
+- Func hold at FF. The worst paths start at the divider, which sits on the
+  raw ``clk_core`` net ahead of the core tree, and end in the round
+  controller late in the tree. The placement-stage repair met hold there
+  at TT and FF, and the routed clock tree moved the capture later.
+- Shift hold. The top's inputs that run straight into the lanes' pins
+  (the ``sr*_rsp_data`` buses) miss hold in shift mode at TT and FF. No
+  hold repair at the top times the shift mode since its shift session was
+  left out (section 4.1).
+
+5 Flat timing
+=============
+
+``make flat`` ran on the pass-7 layout with both levels' SPEF (the lane's
+stages held by ``make -o``). 6 of its 116 rows miss their targets
+(pass-6: 21), given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Row
+     - Setup (ps)
+     - Hold (ps)
+     - Skew (ps)
+   * - func, SS
+     - top's ``clk_core`` group
+     - -1.4
+     - +20.1
+     -
+   * - func, SS
+     - ``u_lane7`` interface
+     - -1.4
+     - +63.3
+     - -38.3 (100, met)
+   * - func, FF
+     - top's ``clk_core`` group
+     - +165.7
+     - -16.1
+     -
+   * - func, FF
+     - ``u_lane0/clk_half`` group
+     - +216.0
+     - -1.4
+     -
+   * - func, FF
+     - top crossing, ``clk_half`` and ``clk_core``
+     - +165.7
+     - -5.7
+     - 75.5 (80, met)
+   * - shift, FF
+     - ``clk_test`` group
+     - +1,571.5
+     - -20.0
+     -
+
+Every lane interface meets 100 ps of skew with positive hold in shift mode
+at SS and FF, where pass-6 missed hold at all eight (-22.7 to -53.8 ps)
+and skew at seven (up to 132.6 ps). The top's crossing meets 80 ps of
+skew at FF (75.5 ps, pass-6: 82.5 ps) and at SS (20.8 ps), and misses
+hold at FF by 5.7 ps. The setup misses at SS (-1.4 ps) lie beside the
+flow's own +1.4 ps on the views.
+
+6 What was not run, and the next pass
+=====================================
+
+The top's full sign-off run was not made on this layout: drc, lvs,
+routing, clocks, crossings, the function checks and the check of levels
+were not run, nor were the hand-off views, the crossing report, the lane
+views' check and the top's scan shift simulation. ``make insertion`` ran
+on the flat layout (section 5 of this record gives its rows where it
+ended in time). The top's own checks (``make checks-top``) were not run.
+CI (``.ci/run`` in a fresh clone of commit 646b0b6, ``env -i``, empty
+``HOME``) passed.
+
+The next pass takes the following changes.
+
+1. ``repair_design -max_wire_length`` at placement and global route, for
+   the long nets of the collection tree that the slew step's buffer beside
+   the driver does not mend.
+2. Hold in shift mode at the top, at its inputs into the lanes, without
+   the 2,562 buffers of a full shift session: the session restricted to
+   the top's ports, or swaps in the routed ECO.
+3. The divider's phase paths into the top's ``clk_core`` registers, which
+   miss hold at FF after routing.
+4. The last 0.01% of IR drop, east of the last column of feed points.

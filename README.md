@@ -14,20 +14,21 @@ register port, with 21 SRAM macros.
 
 ![snap_lane after routing, pass-6](doc/images/snap_lane_route.png)
 
-The block is **not signed off**. In the sixth pass (run pass-6) both
-levels were built again with SLVT clock buffers. The lane ended **SIGNOFF
-PASS** (setup +9.5 ps, hold +3.8 ps). The top, on a grid with light M6
-over the band above the lanes and buffers for the slew of its global
-routes, was routed with no violation and judged in full by the sign-off
-command. It misses its share of IR drop (2.31%), slew after detailed
-routing (579 pins), hold at FF at its own `clk_half` to `clk_core`
-crossing, hold in shift mode at the lanes' outputs, clock-pin slew at TT
-on one leaf net, and it was placed on the previous lane abstract; each
-miss is listed in `signoff/pending` with its cause (`runs/pass-6.rst`). The block's
-insertion delay from flat timing is 600 to 606 ps at the lanes' sinks and
-649.5 ps at the top's, against 595 ps. The RTL is frozen at commit
-c6ea8c0, with one change after the freeze (commit 6dda098, for the top's
-long paths; specification section 10.2.1).
+The block is **not signed off**. In the seventh pass (run pass-7) both
+levels were built again from nothing. The lane ended **SIGNOFF PASS**
+(27 checks, setup +12.4 ps, hold +1.1 ps), with its test clock now
+balanced to its functional clocks and its `clk_core` sinks 292.6 ps
+behind its pin (318.1 ps in pass-6). The top was routed on the grt
+stage's global routes, and 11 pins stay over the slew limit at SS
+(pass-6: 579). The top was judged by the sign-off command in part
+(slack, electrical, IR drop and macros): it misses hold at FF in the
+functional mode (-16.1 ps on 621 endpoints) and at TT and FF in shift
+mode at its inputs into the lanes (-20.2 ps at FF), and slew on 11 pins.
+Each miss is listed in `signoff/pending` with its cause
+(`runs/pass-7.rst`). The RTL is frozen at commit c6ea8c0, with two
+changes after the freeze (commit 6dda098 for the top's long paths, and
+commit 419b83a, which makes the two clock cells that the RTL
+instantiates SLVT; specification section 10.2.1).
 
 ## Targets and results
 
@@ -36,21 +37,21 @@ far, and names the run that gave each (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core period | 833.3 ps | lane: sign-off setup +9.5 ps, hold +3.8 ps in every mode and corner; top: func setup met in every corner (+2.4 ps in the flow), func hold -26.3 ps at FF on 22 endpoints, shift hold -45.3 ps at SS on 909 endpoints (missed) | pass-6 |
-| Placed timing within 5% of the period | WNS >= -42 ps | lane -18.0 ps (pass-4); top -53.8 ps at placement, +4.3 ps after the clock tree | pass-4, pass-6 |
+| clk_core period | 833.3 ps | lane: sign-off setup +12.4 ps, hold +1.1 ps in every mode and corner; top: func setup met in every corner (+1.4 ps in the flow), func hold -16.1 ps at FF on 621 endpoints, shift hold -20.2 ps at FF and -10.2 ps at TT at the inputs into the lanes (missed) | pass-7 |
+| Placed timing within 5% of the period | WNS >= -42 ps | lane -18.0 ps (pass-4); top +11.3 ps at placement, +0.4 ps after the clock tree | pass-4, pass-7 |
 | Journal rate | at most 18 cycles per 8 segments | 18.0 | sign-off bench, pass-6 |
-| Placed cells, whole block | about 193,000 | 208,856 routed (8 x 19,362 + 53,960), 8.2% over at READ_BUFFER_DEPTH = 2 | pass-6 |
-| SLVT share | at most 28% of cells | lane 20.0%, top 10.3% | pass-6 |
-| Lane utilization | 58% | 58.4% routed | pass-6 |
+| Placed cells, whole block | about 193,000 | 206,988 routed (8 x 19,038 + 54,684), 7.2% over at READ_BUFFER_DEPTH = 2 | pass-7 |
+| SLVT share | at most 28% of cells | lane 20.4%, top 9.7% | pass-7 |
+| Lane utilization | 58% | 58.6% routed (57.9% by `check_utilization`) | pass-7 |
 | Block aspect, lanes | 3:1, lanes 1:2 | 609.12 x 203.04 um; lane 52.38 x 104.76 um (2.0000:1) | pass-6 |
 | Channels | at most 10 um | at most 10.000 um (check_outline passes) | pass-6 |
 | Skew within a level | 80 ps | flat, func: lane crossings 16.0 to 28.2 ps at SS and FF; top clk_half/clk_core 46.0 ps at SS, 82.5 ps at FF (missed) | pass-6 |
 | Skew across the hierarchy | 100 ps | flat, func: 26.3 to 40.2 ps at the lanes' interfaces at SS and FF; shift: 95.4 to 132.6 ps at SS (missed) | pass-6 |
 | Insertion delay | 595 / 715 ps | flat, SS: clk_core sinks to 600.2 to 605.7 ps in the lanes and 649.5 ps in the top (missed); divided sinks to 597.1 ps (met); trunk 278.4 to 282.7 ps routed | pass-6 |
 | Mutants, coverage | 85% / 90% | lane 28 of 30 (93.3%), 26 of 30 (86.7%) by the top bench alone; top 29 of 30 (96.7%); lines and branches 100% (lane), 99.8% and 99.5% (top) | pass-6 |
-| Lane power | none | 10.26 mW (workload, TT) | pass-6 |
-| Static IR drop | 1.0% lane, 2.0% top | lane 0.27% (1.87 mV); top 2.31% VDD (16.2 mV), 2.03% VSS (missed; pass-3: 5.40%) | pass-6 |
-| Sign-off | SIGNOFF PASS at both levels | lane: SIGNOFF PASS, 26 checks; top: not signed off; 23 checks pass (drc, lvs, routing among them), open on slack, electrical, ir, clocks and the lane abstract (macros) | pass-6 |
+| Lane power | none | 10.17 mW (workload, TT) | pass-7 |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.32% (2.23 mV); top 2.012% VDD (14.1 mV), 2.002% VSS (missed; pass-6: 2.31%, pass-3: 5.40%) | pass-7 |
+| Sign-off | SIGNOFF PASS at both levels | lane: SIGNOFF PASS, 27 checks (pass-7); top: not signed off; pass-7 judged slack, electrical, IR drop and macros only (macros passes, slack and electrical open); pass-6's full run passed 23 checks | pass-7, pass-6 |
 
 ## Status
 
@@ -92,30 +93,23 @@ What is built and checked:
   check-lane-views-test`, `make crossing-report-test`, `make views-test`,
   `tests/cases/grid_unjoined_bank.tcl`).
 
-What is open is listed in `signoff/pending` and in `runs/pass-6.rst`
-(sections 4.3, 5 and 8). In short:
+What is open is listed in `signoff/pending` and in `runs/pass-7.rst`
+(sections 4 and 6). In short:
 
-- Slew after detailed routing. Buffers beside the weak drivers bring the
-  top's global routes to 12 pins over 320 ps, but detailed routing
-  lengthens the nets of the collection tree and the lane ports past that
-  estimate, and 579 pins are over the limit at SS. A routed ECO that
-  inserts buffers was tried beside the flow and stopped for memory
-  before its detailed route ended.
-- Hold. At FF the top's `clk_half` to `clk_core` crossing misses by
-  26.3 ps, since the delay buffers ahead of the divider shrink more from SS
-  to FF than the wire-heavy `clk_core` path. In shift mode the lanes
-  launch early (hold -45.3 ps), because a lane's `clk_test` reaches its
-  test muxes without the delay that balances its `clk_core`.
-- IR drop in the top: 2.31% on VDD against 2.0%, worst in the journal
-  column between two rows of feed points.
-- Insertion delay. The lanes' sinks stand at 600 to 606 ps and the top's
-  at up to 649.5 ps against 595 ps: the routed trunk takes 280 ps (236 ps
-  on placement estimates) and the top's tree spreads 99.9 ps. Balancing
-  the top 30 ps below the lanes met 595 ps before routing but put 2,373
-  hold buffers at the lanes' south ports, and its global route did not
-  converge.
-- The routed top was placed on the previous lane abstract, which differs
-  from the current one in its implant-layer obstructions only.
+- Hold at the top. At FF the divider's phase paths into the round
+  controller miss by 16.1 ps after routing, and in shift mode the top's
+  inputs that run straight into the lanes miss by up to 20.2 ps at FF. The
+  top's hold repair leaves the shift mode out, since at the top it added
+  2,562 buffers and stalled the global route.
+- Slew at the top: 11 pins at SS over 320 ps (pass-6: 579), on long nets
+  of the collection tree that need repeaters along their length.
+- IR drop in the top: 2.012% on VDD and 2.002% on VSS against 2.0%
+  (pass-6: 2.31%). The top's clock-pin slew, drc, lvs and routing were not
+  judged on the pass-7 layout.
+- Insertion delay. The lanes' sinks lie 292.6 ps behind their pins
+  (pass-6: 318.1 ps), and the top's latest `clk_core` sink is at 588.1 ps
+  on placement estimates (pass-6: 629.5 ps); flat timing on the routed
+  pass-7 layout gives the block's figure (`runs/pass-7.rst`, section 5).
 
 ## Tools
 
