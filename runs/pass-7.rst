@@ -342,6 +342,38 @@ skew at FF (75.5 ps, pass-6: 82.5 ps) and at SS (20.8 ps), and misses
 hold at FF by 5.7 ps. The setup misses at SS (-1.4 ps) lie beside the
 flow's own +1.4 ps on the views.
 
+``make insertion`` on the same layout gave the block's insertion at SS in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Sinks
+     - Greatest
+     - Target
+   * - top ``clk_core``
+     - 12,496
+     - 620.1 ps (header store clock pin), 296 sinks over
+     - 595 ps, missed
+   * - lanes ``clk_core``
+     - 2,021 each
+     - 583.6 (``u_lane1``) to 593.4 ps (``u_lane5``)
+     - 595 ps, met
+   * - top ``clk_half``
+     - 69
+     - 567.4 ps
+     - 715 ps, met
+   * - lanes ``clk_half`` and ``clk_qtr``
+     -
+     - up to 599.7 ps
+     - 715 ps, met
+
+The trunk reaches the lane pins at 286.6 to 295.6 ps routed (budget
+250 ps), so the lanes meet 595 ps by the 27 ps that their own trees gave
+up in this pass. Against pass-6 the lanes' sinks came 12 to 17 ps
+earlier and the top's latest 29 ps earlier.
+
 6 What was not run, and the next pass
 =====================================
 

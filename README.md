@@ -45,9 +45,9 @@ far, and names the run that gave each (records in `runs/`).
 | Lane utilization | 58% | 58.6% routed (57.9% by `check_utilization`) | pass-7 |
 | Block aspect, lanes | 3:1, lanes 1:2 | 609.12 x 203.04 um; lane 52.38 x 104.76 um (2.0000:1) | pass-6 |
 | Channels | at most 10 um | at most 10.000 um (check_outline passes) | pass-6 |
-| Skew within a level | 80 ps | flat, func: lane crossings 16.0 to 28.2 ps at SS and FF; top clk_half/clk_core 46.0 ps at SS, 82.5 ps at FF (missed) | pass-6 |
-| Skew across the hierarchy | 100 ps | flat, func: 26.3 to 40.2 ps at the lanes' interfaces at SS and FF; shift: 95.4 to 132.6 ps at SS (missed) | pass-6 |
-| Insertion delay | 595 / 715 ps | flat, SS: clk_core sinks to 600.2 to 605.7 ps in the lanes and 649.5 ps in the top (missed); divided sinks to 597.1 ps (met); trunk 278.4 to 282.7 ps routed | pass-6 |
+| Skew within a level | 80 ps | flat, func: top clk_half/clk_core 20.8 ps at SS, 75.5 ps at FF (met; hold -5.7 ps at FF) | pass-7 |
+| Skew across the hierarchy | 100 ps | flat: every lane interface meets 100 ps in func and shift at SS and FF, with positive hold in shift mode (pass-6 missed shift at all eight) | pass-7 |
+| Insertion delay | 595 / 715 ps | flat, SS: clk_core sinks to 583.6 to 593.4 ps in the lanes (met) and 620.1 ps in the top, 296 of its 12,496 sinks over (missed); divided sinks to 599.7 ps (met); trunk 286.6 to 295.6 ps routed | pass-7 |
 | Mutants, coverage | 85% / 90% | lane 28 of 30 (93.3%), 26 of 30 (86.7%) by the top bench alone; top 29 of 30 (96.7%); lines and branches 100% (lane), 99.8% and 99.5% (top) | pass-6 |
 | Lane power | none | 10.17 mW (workload, TT) | pass-7 |
 | Static IR drop | 1.0% lane, 2.0% top | lane 0.32% (2.23 mV); top 2.012% VDD (14.1 mV), 2.002% VSS (missed; pass-6: 2.31%, pass-3: 5.40%) | pass-7 |
@@ -106,10 +106,10 @@ What is open is listed in `signoff/pending` and in `runs/pass-7.rst`
 - IR drop in the top: 2.012% on VDD and 2.002% on VSS against 2.0%
   (pass-6: 2.31%). The top's clock-pin slew, drc, lvs and routing were not
   judged on the pass-7 layout.
-- Insertion delay. The lanes' sinks lie 292.6 ps behind their pins
-  (pass-6: 318.1 ps), and the top's latest `clk_core` sink is at 588.1 ps
-  on placement estimates (pass-6: 629.5 ps); flat timing on the routed
-  pass-7 layout gives the block's figure (`runs/pass-7.rst`, section 5).
+- Insertion delay. On flat timing of the routed pass-7 layout every
+  lane's sinks meet 595 ps (583.6 to 593.4 ps), but 296 of the top's
+  sinks exceed it, the latest at 620.1 ps (pass-6: 649.5 ps). The routed
+  trunk takes 287 to 296 ps against its 250 ps budget.
 
 ## Tools
 
