@@ -276,8 +276,9 @@ The results are the following.
 - IR drop. 2.012% on VDD (14.1 mV, at a clock buffer at x 579.7 um,
   y 147.7 um) and 2.002% on VSS, against 2.0% (pass-6: 2.31% and 2.03%).
   With no cells in the journal back channel, pass-6's hot spot there is
-  gone, and the worst points now lie east of the last column of feed
-  points and in the band above the lanes.
+  gone. The worst VDD point now lies in the pin channel between the third
+  and fourth journal memories, midway between two rows of feed points,
+  and the worst VSS point in the band above the lanes.
 - Macros. The top was placed on the lane's final abstract and every item
   of the check passes; its pending row is removed.
 - Func hold at FF. The worst paths start at the divider, which sits on the
@@ -396,4 +397,5 @@ The next pass takes the following changes.
    the top's ports, or swaps in the routed ECO.
 3. The divider's phase paths into the top's ``clk_core`` registers, which
    miss hold at FF after routing.
-4. The last 0.01% of IR drop, east of the last column of feed points.
+4. The last 0.01% of IR drop, in the pin channel between the third and
+   fourth journal memories and in the band above the lanes.
