@@ -10,9 +10,9 @@ partition `snap_lane`, hardened once and placed eight times, and the top
 `snap_top` with the bitmaps, the lane arbiter, the journal and the AXI4-Lite
 register port, with 21 SRAM macros.
 
-![snap_top after routing, pass-6: eight lanes in a row, two bitmap memories over each, the journal column at the east](doc/images/snap_top_route.png)
+![snap_top after routing, pass-7: eight lanes in a row, two bitmap memories over each, the journal column at the east](doc/images/snap_top_route.png)
 
-![snap_lane after routing, pass-6](doc/images/snap_lane_route.png)
+![snap_lane after routing, pass-7](doc/images/snap_lane_route.png)
 
 The block is **not signed off**. In the seventh pass (run pass-7) both
 levels were built again from nothing. The lane ended **SIGNOFF PASS**
@@ -23,8 +23,9 @@ stage's global routes, and 11 pins stay over the slew limit at SS
 (pass-6: 579). The top was judged by the sign-off command in part
 (slack, electrical, IR drop and macros): it misses hold at FF in the
 functional mode (-16.1 ps on 621 endpoints) and at TT and FF in shift
-mode at its inputs into the lanes (-20.2 ps at FF), and slew on 11 pins.
-Each miss is listed in `signoff/pending` with its cause
+mode at its inputs into the lanes (-20.2 ps at FF), slew on 11 pins, and
+its IR-drop share by a hair (2.012% against 2.0%); the lane abstract
+check (macros) now passes. Each miss is listed in `signoff/pending` with its cause
 (`runs/pass-7.rst`). The RTL is frozen at commit c6ea8c0, with two
 changes after the freeze (commit 6dda098 for the top's long paths, and
 commit 419b83a, which makes the two clock cells that the RTL
