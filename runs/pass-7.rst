@@ -378,10 +378,18 @@ earlier and the top's latest 29 ps earlier.
 6 What was not run, and the next pass
 =====================================
 
+``make crossing-report CROSSING_RUN=pass-7`` wrote
+``doc/crossing_report.rst`` from this flat summary (50 rows, 2 missed:
+the top's crossing hold at FF and ``u_lane7``'s interface setup at SS).
+``make check-lane-views`` passed at SS and FF: every lane pin's slack in
+the view lies within its tolerance of flat timing, the reset pins within
+5.8 ps (pass-6: up to 86.4 ps over at ``rst_qtr_n`` of lanes 5 to 7,
+before the buffers beside those pins), and its pending row is removed.
+
 The top's full sign-off run was not made on this layout: drc, lvs,
 routing, clocks, crossings, the function checks and the check of levels
-were not run, nor were the hand-off views, the crossing report, the lane
-views' check and the top's scan shift simulation. ``make insertion`` ran
+were not run, nor were the hand-off views and the top's scan shift
+simulation. ``make insertion`` ran
 on the flat layout (section 5 of this record gives its rows where it
 ended in time). The top's own checks (``make checks-top``) were not run.
 CI (``.ci/run`` in a fresh clone of commit 646b0b6, ``env -i``, empty
