@@ -80,7 +80,11 @@ if {[info exists block_pin_buffers]} {
 foreach {port value} $held_inputs {
   unset_case_analysis [get_ports $port]
 }
-repair_design -slew_margin $margin -cap_margin $margin
+if {[info exists max_wire_length]} {
+  repair_design -slew_margin $margin -cap_margin $margin -max_wire_length $max_wire_length
+} else {
+  repair_design -slew_margin $margin -cap_margin $margin
+}
 read_flow_constraints
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
@@ -109,69 +113,98 @@ if {[info exists repair_on_placement] && $repair_on_placement} {
 # Each net still over the limit, less a margin, gets a strong buffer beside
 # its driver, and the new nets are routed incrementally. The margin covers
 # the routed extraction's coupling and vias, which the estimates leave out.
+# A net that a buffer beside its driver leaves over the limit is a long
+# wire on the resistive lower layers: on pass-7's top 35 pins stayed over
+# it on the global routes after the first round, at 380 to 490 ps behind
+# BUFx6f drivers, and 11 of them broke the limit after detailed routing
+# (collection-tree nets of 140 um between pins). A level may set
+# slew_step_rounds to 2: the second round puts its buffer midway between
+# the driver and its loads' centre, which splits the wire in two.
+if {![info exists slew_step_rounds]} {
+  set slew_step_rounds 1
+}
 if {[info exists repair_on_placement] && $repair_on_placement} {
-  estimate_parasitics -global_routing
-  foreach {port value} $held_inputs {
-    unset_case_analysis [get_ports $port]
-  }
-  set_max_transition [expr {(100.0 - $slew_step_margin) / 100.0 * $slew_limit}] [current_design]
-  set violators [report_file grt electrical_routes.txt]
-  report_check_types -max_slew -violators > $violators
-  set channel [open $violators]
-  set pins {}
-  foreach line [split [read $channel] "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-      lappend pins $name
-    }
-  }
-  close $channel
-  if {[llength $pins] != [sta::max_slew_violation_count]} {
-    utl::error FLW 63 "read [llength $pins] slew violators from $violators, expected [sta::max_slew_violation_count]"
-  }
-  set slew_nets {}
-  foreach name $pins {
-    set pin [get_pins $name]
-    if {[get_property $pin is_clock]} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $driver] != 1 || [get_property [get_cells -of_objects $driver] is_memory]} continue
-    dict set slew_nets [get_full_name $net] [get_full_name $driver]
-  }
-  utl::info FLW 62 [format "%d nets over %.0f ps of slew on global-route estimates" \
-    [dict size $slew_nets] [expr {(100.0 - $slew_step_margin) / 100.0 * $slew_limit}]]
-
-  # The buffers go in on placement estimates, so that no insertion calls
-  # the router: with the routes' estimates, the parasitic update after an
-  # insertion routed the dirty nets one by one and stopped on a data net
-  # with GRT-0183 (heap underflow in the maze router). The new and changed
-  # nets are then routed together at the end of the incremental route, or
-  # the level is routed again in full if that stops.
-  estimate_parasitics -placement
-  global_route -start_incremental
-  set count 0
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  dict for {name driver} $slew_nets {
-    set box [[sta::sta_to_db_pin [get_pins $driver]] getBBox]
-    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-    insert_buffer -net [get_nets $name] -buffer_cell $slew_buffer -location $location \
-      -buffer_name slew_grt_$count
-    incr count
-  }
-  detailed_placement
-  if {[catch {global_route -end_incremental -resistance_aware -allow_congestion \
-        -congestion_report_file [report_file grt congestion_slew.rpt]} error]} {
-    utl::warn FLW 79 "incremental route after the slew buffers stopped ($error), routed again in full"
-    global_route -resistance_aware -allow_congestion \
-      -congestion_report_file [report_file grt congestion_slew.rpt]
-  }
+  set count 0
+  for {set round 0} {$round < $slew_step_rounds} {incr round} {
+    estimate_parasitics -global_routing
+    foreach {port value} $held_inputs {
+      unset_case_analysis [get_ports $port]
+    }
+    set_max_transition [expr {(100.0 - $slew_step_margin) / 100.0 * $slew_limit}] [current_design]
+    set violators [report_file grt electrical_routes_$round.txt]
+    report_check_types -max_slew -violators > $violators
+    set channel [open $violators]
+    set pins {}
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+        lappend pins $name
+      }
+    }
+    close $channel
+    if {[llength $pins] != [sta::max_slew_violation_count]} {
+      utl::error FLW 63 "read [llength $pins] slew violators from $violators, expected [sta::max_slew_violation_count]"
+    }
+    set slew_nets {}
+    foreach name $pins {
+      set pin [get_pins $name]
+      if {[get_property $pin is_clock]} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1 || [get_property [get_cells -of_objects $driver] is_memory]} continue
+      dict set slew_nets [get_full_name $net] [get_full_name $driver]
+    }
+    utl::info FLW 62 [format "round %d: %d nets over %.0f ps of slew on global-route estimates" \
+      $round [dict size $slew_nets] [expr {(100.0 - $slew_step_margin) / 100.0 * $slew_limit}]]
+    if {![dict size $slew_nets]} {
+      set_max_transition $slew_limit [current_design]
+      read_flow_constraints
+      break
+    }
 
-  # The constraints are read again only now. A trial that read them ahead
-  # of the incremental route stopped in it with GRT-0183 (heap underflow in
-  # the router) as a buffer went in.
-  set_max_transition $slew_limit [current_design]
-  read_flow_constraints
+    # The buffers go in on placement estimates, so that no insertion calls
+    # the router: with the routes' estimates, the parasitic update after an
+    # insertion routed the dirty nets one by one and stopped on a data net
+    # with GRT-0183 (heap underflow in the maze router). The new and changed
+    # nets are then routed together at the end of the incremental route, or
+    # the level is routed again in full if that stops.
+    estimate_parasitics -placement
+    global_route -start_incremental
+    dict for {name driver} $slew_nets {
+      set box [[sta::sta_to_db_pin [get_pins $driver]] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      if {$round > 0} {
+        set sx 0.0
+        set sy 0.0
+        set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+        foreach load $loads {
+          set lbox [[sta::sta_to_db_pin $load] getBBox]
+          set sx [expr {$sx + ([$lbox xMin] + [$lbox xMax]) / 2.0 / $dbu}]
+          set sy [expr {$sy + ([$lbox yMin] + [$lbox yMax]) / 2.0 / $dbu}]
+        }
+        set x [expr {($x + $sx / [llength $loads]) / 2.0}]
+        set y [expr {($y + $sy / [llength $loads]) / 2.0}]
+      }
+      insert_buffer -net [get_nets $name] -buffer_cell $slew_buffer -location [list $x $y] \
+        -buffer_name slew_grt_$count
+      incr count
+    }
+    detailed_placement
+    if {[catch {global_route -end_incremental -resistance_aware -allow_congestion \
+          -congestion_report_file [report_file grt congestion_slew_$round.rpt]} error]} {
+      utl::warn FLW 79 "incremental route after the slew buffers stopped ($error), routed again in full"
+      global_route -resistance_aware -allow_congestion \
+        -congestion_report_file [report_file grt congestion_slew_$round.rpt]
+    }
+
+    # The constraints are read again only now. A trial that read them ahead
+    # of the incremental route stopped in it with GRT-0183 (heap underflow in
+    # the router) as a buffer went in.
+    set_max_transition $slew_limit [current_design]
+    read_flow_constraints
+  }
 }
 check_placement -verbose -report_file_name [report_file grt check_placement.txt]
 global_connect

@@ -49,6 +49,42 @@ scan_stitch_chains
 # are buffered and repaired free, then held again.
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
+
+# The inputs that a level names, each running straight into one pin of a
+# hardened block, take a delay cell as their port buffer (see the level's
+# config for the reason). The cell is kept from the repairs that follow.
+if {[info exists block_input_buffer]} {
+  set delay_master [lindex [get_lib_cells */$block_input_buffer] 0]
+  set count 0
+  foreach pattern $block_input_ports {
+    set ports [get_ports -quiet $pattern]
+    if {![llength $ports]} {
+      utl::error FLW 81 "block_input_ports: $pattern matches no port"
+    }
+    foreach port $ports {
+      set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+      set loads [[$bterm getNet] getITerms]
+      set buffer [[lindex $loads 0] getInst]
+      if {[llength $loads] != 1 || [[$buffer getMaster] getName] ne $port_buffer} {
+        utl::error FLW 83 "[get_full_name $port] has no port buffer of its own"
+      }
+      set sinks {}
+      foreach sink [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$sink getInst] ne $buffer} {
+          lappend sinks $sink
+        }
+      }
+      if {[llength $sinks] != 1 || [[[[lindex $sinks 0] getInst] getMaster] getName] ni $hard_blocks} {
+        utl::error FLW 84 "[get_full_name $port] does not run straight into one pin of a hardened block"
+      }
+      set cell [get_cells [$buffer getName]]
+      replace_cell $cell $delay_master
+      set_dont_touch $cell
+      incr count
+    }
+  }
+  utl::info FLW 82 "$count inputs into hardened blocks buffered by $block_input_buffer"
+}
 foreach {port value} $held_inputs {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
   insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name ${port}_port_buffer
@@ -57,7 +93,11 @@ foreach {port value} $held_inputs {
 
 # The generated clocks stay on their own buffer cells
 set_dont_touch [get_cells $fixed_cells]
-repair_design
+if {[info exists max_wire_length]} {
+  repair_design -max_wire_length $max_wire_length
+} else {
+  repair_design
+}
 foreach {port value} $held_inputs {
   set_case_analysis $value [get_ports $port]
 }

@@ -100,9 +100,15 @@ set west_pins {
 # 7 mA spreading out of each feed point sets the top's drop, and the M5
 # straps are the joins to the journal memories' M4 pins. M7 repeats every
 # 2.16 um for each net, where the top's signals use few of its tracks.
+# On pass-7's routed top 11.4 of the worst VDD pin's 14.1 mV were in the
+# M6 and M7 mesh, between two feed points of the last column
+# (scripts/ir_layers.py); the worst VSS pins lay in the band above the
+# lanes, which M5 alone crosses at full width. M5 is 0.216 um there, the
+# next width of the kit's table, as the lanes' own straps: it adds about a
+# tenth to the mesh's vertical conductance and doubles the band's.
 set grid_pin_layers M7
 set grid_straps {
-  M5 0.12  2.7  0.675
+  M5 0.216 2.7  0.675
   M7 0.544 2.16 1.08
 }
 
@@ -149,6 +155,14 @@ set slew_buffer   BUFx6f_ASAP7_75t_L
 # the global routes' estimates, for the coupling and vias that the routed
 # extraction adds
 set slew_step_margin 15
+set slew_step_rounds 2
+# Pass-7's routed top broke the slew limit on collection-tree nets of
+# 140 um between pins, which the global router left on M2 and M3 in the
+# band above the lanes: at ASAP7's lower-metal resistance such a wire
+# reads 380 to 490 ps behind a BUFx6f. The placement and global-route
+# repairs split every wire longer than 100 um, which on pass-7's final
+# layout were 764 nets.
+set max_wire_length 100
 # The lanes' views time their divided-clock reset pins with one input slew
 set block_pin_buffers {u_lane*/rst_half_n u_lane*/rst_qtr_n}
 
@@ -161,6 +175,26 @@ set min_clock_layer    M6
 set max_clock_layer    M7
 set clock_wire_layer   M6
 set port_buffer        BUFx2_ASAP7_75t_L
+# The inputs that run straight into the lanes' pins missed hold on pass-7's
+# routed top, in shift mode by up to 20.2 ps at FF and 10.2 ps at TT (the
+# lanes' registers take clk_test about 50 ps after the top's mean arrival,
+# from which the budgets count) and in the functional mode by up to 6.0 ps
+# at FF: 617 of the 621 endpoints under hold at FF. A hold buffer of the
+# slowest flavour in place of the port buffer adds about 27 ps at FF and
+# 60 ps at SS to these paths, whose setup is multicycle in the functional
+# mode and timed at the 10 ns test period in shift. The lanes' pins lie
+# 4 um from the die edge, where hold buffers beside them crowded the strip
+# and stalled the global route of pass-7's first top (section 4.1 of its
+# record); the port buffer adds no cell.
+set block_input_buffer HB4xp67_ASAP7_75t_R
+# sr*_rsp_valid keeps its plain buffer: it had 60 to 69 ps of setup at SS
+# on pass-7's routed top (every other input here 370 ps or more, and at
+# least 17 ps of hold in every mode), and a first placement of this pass
+# with the delay cell on it missed setup there by 30 ps after the tree.
+set block_input_ports {
+  wd*_valid* wd*_addr0* wd*_addr1* wd*_flop_dirty*
+  sr*_req_ready sr*_rsp_data* scan_in*
+}
 
 # The top's segment of each chain leaves lane 7 westwards through a band
 # of the clk_core tree and ends on the clk_half registers of the register
@@ -266,9 +300,16 @@ set detached_clock_pins {u_bitmap*.u_bank*.u_macro/clk u_journal_buffer.u_*.u_ma
 # bitmap address pins before its ECO, with the flow's 10 ps of margin over
 # the 10 ps of hold uncertainty: the FF hold repair gives those pins 15 ps
 # more (uncertainty in ps, set on the memories' clock pins)
+# The round controller's command register takes the divider's phase from
+# a flop ahead of the core tree, 250 ps earlier than its own clock at FF.
+# Pass-7 repaired those paths to 36 ps of hold slack on placement
+# estimates at FF; routed, the capture clock came 29 ps later and the data
+# 25 ps earlier, and hold missed by 16.1 ps. Their repair takes 70 ps of
+# hold uncertainty, which covers that 52 ps and keeps the flow's margin.
 set hold_pin_uncertainty {
   u_bitmap*.u_bank*.u_macro/clk     25
   u_journal_buffer.u_*.u_macro/clk  25
+  u_round.command_q*_reg/CLK        70
 }
 set block_clock_pins    {u_lane*/clk_core}
 
