@@ -2,16 +2,26 @@
 # eco.tcl  Timing ECO on the routed database, by like-footprint swaps
 # ============================================================================
 
-# Hold first, at the fast corner (eco_hold.tcl), then setup at the slow one.
+# Routing violations that the router left first (eco_drc.tcl), then hold
+# at the fast corner (eco_hold.tcl), then setup at the slow one.
 # The last setup misses are closed on the routed database by swapping cells
 # for others of the same footprint (threshold flavour or drive), which needs
 # no placement change and no new wire. The stage stops if a swap would move
 # a pin or a cell edge; a miss that needs new cells goes back to the stages.
 source flow/common.tcl
 
-# Hold at the fast corner first, in a session of its own
-exec env LEVEL=$level BUILD_ROOT=$build_root ECO_INPUT=6_route.odb ECO_OUTPUT=6_1_hold.odb \
+# The router's last violations first (eco_drc.tcl), each in a session of
+# its own
+exec env LEVEL=$level BUILD_ROOT=$build_root ECO_INPUT=6_route.odb ECO_OUTPUT=6_0_drc.odb \
+  openroad -no_init -exit flow/eco_drc.tcl >@ stdout 2>@ stderr
+
+# Hold at the fast corner, in a session of its own
+exec env LEVEL=$level BUILD_ROOT=$build_root ECO_INPUT=6_0_drc.odb ECO_OUTPUT=6_1_swap.odb \
   openroad -no_init -exit flow/eco_hold.tcl >@ stdout 2>@ stderr
+
+# Endpoints that no swap mended take routed delay cells (eco_insert.tcl)
+exec env LEVEL=$level BUILD_ROOT=$build_root ECO_INPUT=6_1_swap.odb ECO_OUTPUT=6_1_hold.odb \
+  openroad -no_init -exit flow/eco_insert.tcl >@ stdout 2>@ stderr
 
 open_stage 6_1_hold.odb
 set ::clock_tree_built 1

@@ -11,6 +11,35 @@
 # setup; sign-off judges both.
 source flow/common.tcl
 open_stage $::env(ECO_INPUT) $fast_corner
+set block [ord::get_db_block]
+
+# Supply pins that a dont_touch cell kept off the grid join it: pass-8's
+# top placed its port delay cells under dont_touch before global_connect
+# had reached their new masters, and sign-off could not count their
+# current. Every cell's dont_touch is lifted for the connection and set
+# again.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+}
+global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+set open_supply 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supply
+    }
+  }
+}
+if {$open_supply > 0} {
+  utl::error FLW 93 "$open_supply supply pins on no supply net after global_connect"
+}
 set ::clock_tree_built 1
 read_flow_constraints
 set_wire_estimates
@@ -69,4 +98,5 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
 }
 utl::info FLW 42 "$swapped cells swapped for slower twins"
 report_worst_slack -min -digits 1
+
 save_stage $::env(ECO_OUTPUT)

@@ -56,6 +56,7 @@ buffer_ports -buffer_cell $port_buffer
 if {[info exists block_input_buffer]} {
   set delay_master [lindex [get_lib_cells */$block_input_buffer] 0]
   set count 0
+  set delay_cells {}
   foreach pattern $block_input_ports {
     set ports [get_ports -quiet $pattern]
     if {![llength $ports]} {
@@ -79,10 +80,15 @@ if {[info exists block_input_buffer]} {
       }
       set cell [get_cells [$buffer getName]]
       replace_cell $cell $delay_master
-      set_dont_touch $cell
+      lappend delay_cells $cell
       incr count
     }
   }
+  # The new masters' supply pins join the grid before the cells are kept
+  # from change: global_connect leaves a dont_touch cell as it is, and
+  # pass-8's top carried these 3,376 cells off the supply nets to sign-off
+  global_connect
+  set_dont_touch $delay_cells
   utl::info FLW 82 "$count inputs into hardened blocks buffered by $block_input_buffer"
 }
 foreach {port value} $held_inputs {

@@ -1,0 +1,131 @@
+# ============================================================================
+# eco_insert.tcl  Hold ECO at the fast corner by routed delay cells
+# ============================================================================
+
+# Run by eco.tcl in a session of its own after eco_hold.tcl, with the fast
+# corner loaded alone and the parasitics extracted afresh: in the swap
+# session the timer had rebuilt its graph around every swapped cell, and a
+# first trial of this step there stopped on signal 11.
+source flow/common.tcl
+open_stage $::env(ECO_INPUT) $fast_corner
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_flow_constraints
+set_wire_estimates
+extract_in_session $build_dir/$::env(ECO_INPUT) $build_dir/6_1_insert_before.spef
+read_flow_constraints
+report_worst_slack -min -digits 1
+set setup_floor [expr {0.5 * $core_period}]
+
+
+# An endpoint that the swaps leave under hold takes delay cells at the
+# latest input pin of its path whose setup slack at this corner stays over
+# half a period, so that the delay lands on the hold path's own branch and
+# not on a setup path that shares the endpoint: pass-8's round controller
+# command register missed hold by up to 28.0 ps on its path from the
+# divider, with 65 ps of setup at SS on its D pin. Each cell is counted at
+# 30 ps (HB4xp67 RVT gives 34 ps at FF into one input), to the flow's hold
+# margin. The new cells are placed with every other cell locked, the
+# changed nets' wires are destroyed, and those nets are routed again on
+# incremental global routes, with the rest of the routing kept.
+set delay_cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_R] 0]
+set cell_delay 30.0
+set paths [find_timing_paths -path_delay min -sort_by_slack -group_path_count 200 \
+  -endpoint_path_count 1 -slack_max 0]
+# Each path is expanded into names before any pin's slack is asked for:
+# that query updates the timer, and a path found before it then points at
+# vertices that are gone (signal 11 on pass-8's top)
+set expanded {}
+foreach path $paths {
+  set names {}
+  foreach point [lreverse [get_property $path points]] {
+    lappend names [get_full_name [get_property $point pin]]
+  }
+  lappend expanded [list [get_property $path slack] \
+    [get_full_name [get_property $path endpoint]] $names]
+}
+set plan {}
+foreach item $expanded {
+  lassign $item slack endpoint names
+  set target ""
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input" || [get_property $pin is_clock]} continue
+    set setup [get_property $pin slack_max]
+    if {$setup ne "" && $setup >= $setup_floor} {
+      set target $name
+      break
+    }
+  }
+  if {$target eq ""} {
+    utl::warn FLW 94 "$endpoint: no pin of its hold path keeps the setup slack for a delay cell"
+    continue
+  }
+  set count [expr {int(ceil(($hold_margin - $slack) / $cell_delay))}]
+  if {![dict exists $plan $target] || [dict get $plan $target] < $count} {
+    dict set plan $target $count
+  }
+}
+
+if {[dict size $plan]} {
+  set_routing_rules
+  remove_fillers
+  global_route -start_incremental
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set old_insts [$block getInsts]
+  set changed_nets {}
+  set inserted 0
+  dict for {name count} $plan {
+    for {set k 0} {$k < $count} {incr k} {
+      set pin [get_pins $name]
+      lappend changed_nets [get_full_name [get_nets -of_objects $pin]]
+      set iterm [sta::sta_to_db_pin $pin]
+      set box [$iterm getBBox]
+      # The divider's output net is kept from repair (clock_source_pins);
+      # a buffer that takes one data load off it leaves the clock path as
+      # it is, so the net is freed for the insertion alone
+      set net [$iterm getNet]
+      set kept [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      insert_buffer -load_pins [list $pin] -buffer_cell $delay_cell \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+          [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+        -buffer_name eco_hold_$inserted
+      $net setDoNotTouch $kept
+      incr inserted
+    }
+    utl::info FLW 95 "$name: $count delay cells"
+  }
+  set locked {}
+  foreach inst $old_insts {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name [lsort -unique $changed_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -resistance_aware -allow_congestion \
+    -congestion_report_file [report_file eco congestion_hold.rpt]
+  set drc [report_file eco drc_hold.rpt]
+  detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1
+  set channel [open $drc]
+  set left [regexp -all {violation type:} [read $channel]]
+  close $channel
+  if {$left > 0} {
+    utl::warn FLW 96 "$left routing violations left after the delay cells were routed ($drc)"
+  }
+  filler_placement $fill_cells
+  global_connect
+  utl::info FLW 97 "$inserted delay cells placed and routed at [dict size $plan] pins"
+}
+report_worst_slack -min -digits 1
+save_stage $::env(ECO_OUTPUT)
