@@ -6,10 +6,10 @@
 # router's own report of the route stage names the nets of each violation
 # it left. Their wires are destroyed and the router runs once more on the
 # routed database, with the global routes kept, so that only those nets
-# are routed again, from scratch. Pass-7's and pass-8's tops each kept one
-# M2 spacing violation between a net and a bitmap memory through the route
-# stage's last 40 iterations. A report that names no net, or violations
-# left after this, stop the stage.
+# are routed again, from scratch. Pass-7's top kept one M2 spacing
+# violation between a net and a bitmap memory through the route stage's
+# last 40 iterations. A report that names no net, or violations left after
+# this, stop the stage.
 source flow/common.tcl
 open_stage $::env(ECO_INPUT)
 set_routing_rules
