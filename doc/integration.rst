@@ -39,9 +39,10 @@ port budgets count from the mean clock arrival at the block's port
 registers, so the chip's clock tree latency to the pin adds to both sides of
 each chip-level path alike.
 
-The latencies measured on the routed layout of run pass-6 (flat timing,
-func mode, SS) are given in the following table. The block is not signed
-off at these figures, and the ``clk_core`` sinks miss the 595 ps target.
+The latencies measured on the routed layout of run pass-8 (flat timing,
+func mode, SS, ``make insertion``) are given in the following table. The
+block is not signed off at these figures, and 14 of the top's ``clk_core``
+sinks and some of lanes 4 to 7 miss the 595 ps target.
 
 .. list-table::
    :header-rows: 1
@@ -50,21 +51,21 @@ off at these figures, and the ``clk_core`` sinks miss the 595 ps target.
    * - From the ``clk_core`` pin to
      - Least
      - Greatest
-   * - each lane's ``clk_core`` pin
-     - 278.4 ps
-     - 282.7 ps
+   * - each lane's ``clk_core`` pin (at the lane's root buffer)
+     - 291.8 ps
+     - 298.6 ps
    * - the lanes' ``clk_core`` sinks
-     - 305.5 ps
-     - 605.7 ps
+     - 319.2 ps
+     - 596.4 ps
    * - the lanes' divided sinks
-     - 581.7 ps
-     - 597.1 ps
+     - 577.3 ps
+     - 602.6 ps
    * - the top's ``clk_core`` sinks
-     - 274.2 ps
-     - 649.5 ps
+     - 277.1 ps
+     - 612.0 ps
    * - the top's ``clk_half`` sinks
-     - 543.5 ps
-     - 548.0 ps
+     - 567.6 ps
+     - 576.1 ps
 
 The least figures of the ``clk_core`` groups are the divider flops, which
 sit on the raw clock net near each clock pin.
@@ -232,11 +233,12 @@ site of a 50 um grid of 12 x 4 sites centred on the core, whose coordinates
 stand in ``signoff/snap_top.toml`` (``[power]``). The static IR-drop limit
 of 3% per rail is split into 1.0% in the lanes and 2.0% in the top, from
 those feed points, and the chip's drop to the feed points comes on top of
-it. On the layout of run pass-6 the lanes drop 0.27% and the top 2.31% on
-VDD and 2.03% on VSS, so the top misses its share, worst in the journal
-column. Each lane draws 10.26 mW in the sustained workload at TT, and the
-21 macros are assumed at 43 mW in all; at the block's 235 mW of run pass-3
-a feed point carries about 7 mA.
+it. On the routed layout of run pass-8 the top drops 1.90% on VDD and
+1.85% on VSS (sign-off's ir check), and the lanes 0.32% (run pass-7),
+so both levels meet their shares. Each lane draws 10.17 mW in the
+sustained workload at TT (run pass-7), and the 21 macros are assumed at
+43 mW in all; at the block's 235 mW of run pass-3 a feed point carries
+about 7 mA.
 
 7 Timing views
 ==============

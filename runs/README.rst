@@ -196,6 +196,16 @@ belong to routing. Cells follow the
      - 1
      - 54,684
      - `pass-7 <pass-7.rst>`_
+   * - pass-8
+     - snap_top
+     - detailed route, ECO with routed delay cells, GDS
+     - +0.4 after the ECO (flow, SS)
+     - 0.0 after the ECO
+     - -22.4 at FF (func, 3 endpoints), -0.9 at FF (shift, 3), sign-off
+     - 0 after the first global route
+     - 0
+     - 54,989
+     - `pass-8 <pass-8.rst>`_
 
 2 Bench and sign-off runs
 =========================
@@ -365,3 +375,23 @@ table.
      - lane crossings 16.0 to 28.2 ps, top crossing 82.5 ps at FF, lane
        interfaces 26.3 to 40.2 ps (func); lanes' sinks to 605.7 ps, top's
        to 649.5 ps
+   * - snap_top
+     - ``signoff run signoff/snap_top.toml -j 6 --only slack,electrical,ir``
+       (pass-8)
+     - FAIL; ir fails only on its stale pending row (removed); electrical
+       passes; open slack
+     - func FF hold -22.4 ps on 3 endpoints, shift FF hold -0.9 ps on 3,
+       IR drop 1.90% VDD, 1.85% VSS
+   * - snap_top
+     - ``signoff run signoff/snap_top.toml -j 2 --only clocks`` on pass-7's
+       layout
+     - FAIL only on its stale pending row (removed); 13 of 14 items pass
+     -
+   * - both
+     - ``make flat``, ``make insertion``, ``make check-lane-views`` and
+       ``scripts/crossing_report.py`` on the pass-8 layout
+     - 9 of 116 flat rows miss; insertion FAIL, 5 groups over 595 ps;
+       check-lane-views FAIL at 132 wd*_flop_dirty pins (SS); crossing
+       report 1 of 50 rows missed
+     - top's sinks to 612.0 ps, lanes' to 596.4 ps; top crossing hold
+       -22.4 ps at FF with 72.6 ps skew

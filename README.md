@@ -14,19 +14,20 @@ register port, with 21 SRAM macros.
 
 ![snap_lane after routing, pass-7](doc/images/snap_lane_route.png)
 
-The block is **not signed off**. In the seventh pass (run pass-7) both
-levels were built again from nothing. The lane ended **SIGNOFF PASS**
-(27 checks, setup +12.4 ps, hold +1.1 ps), with its test clock now
-balanced to its functional clocks and its `clk_core` sinks 292.6 ps
-behind its pin (318.1 ps in pass-6). The top was routed on the grt
-stage's global routes, and 11 pins stay over the slew limit at SS
-(pass-6: 579). The top was judged by the sign-off command in part
-(slack, electrical, IR drop and macros): it misses hold at FF in the
-functional mode (-16.1 ps on 621 endpoints) and at TT and FF in shift
-mode at its inputs into the lanes (-20.2 ps at FF), slew on 11 pins, and
-its IR-drop share by a hair (2.012% against 2.0%); the lane abstract
-check (macros) now passes. Each miss is listed in `signoff/pending` with its cause
-(`runs/pass-7.rst`). The RTL is frozen at commit c6ea8c0, with two
+The block is **not signed off**. In the eighth pass (run pass-8) the top
+was built again from synthesis on pass-7's lane, which stays **SIGNOFF
+PASS** (27 checks, setup +12.4 ps, hold +1.1 ps). The top's inputs that
+run straight into the lanes take a hold buffer as their port buffer, long
+wires are split at placement and global route, the M5 straps are wider,
+and the routed ECO now places and routes delay cells where no swap mends
+hold. Judged by the sign-off command, the top now meets setup in every
+mode and corner, the slew, capacitance and fanout limits (pass-7: 11 slew
+pins over) and its IR-drop share (1.90% VDD, 1.85% VSS against 2.0%;
+pass-7: 2.012%); it misses hold at FF on 3 endpoints in the functional
+mode (-22.4 ps, the register port's command into the round controller, a
+`clk_half` to `clk_core` crossing) and on 3 scan paths in shift mode
+(-0.9 ps). Each miss is listed in `signoff/pending` with its cause
+(`runs/pass-8.rst`). The RTL is frozen at commit c6ea8c0, with two
 changes after the freeze (commit 6dda098 for the top's long paths, and
 commit 419b83a, which makes the two clock cells that the RTL
 instantiates SLVT; specification section 10.2.1).
@@ -38,20 +39,20 @@ far, and names the run that gave each (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core period | 833.3 ps | lane: sign-off setup +12.4 ps, hold +1.1 ps in every mode and corner; top: func setup met in every corner (+1.4 ps in the flow), func hold -16.1 ps at FF on 621 endpoints, shift hold -20.2 ps at FF and -10.2 ps at TT at the inputs into the lanes (missed) | pass-7 |
+| clk_core period | 833.3 ps | lane: sign-off setup +12.4 ps, hold +1.1 ps in every mode and corner (pass-7); top: setup met in every mode and corner (+0.4 ps in the flow), hold -22.4 ps at FF on 3 endpoints (func) and -0.9 ps at FF on 3 (shift) (missed; pass-7: -16.1 ps on 621 and -20.2 ps on 2,771) | pass-8 |
 | Placed timing within 5% of the period | WNS >= -42 ps | lane -18.0 ps (pass-4); top +11.3 ps at placement, +0.4 ps after the clock tree | pass-4, pass-7 |
 | Journal rate | at most 18 cycles per 8 segments | 18.0 | sign-off bench, pass-6 |
-| Placed cells, whole block | about 193,000 | 206,988 routed (8 x 19,038 + 54,684), 7.2% over at READ_BUFFER_DEPTH = 2 | pass-7 |
-| SLVT share | at most 28% of cells | lane 20.4%, top 9.7% | pass-7 |
+| Placed cells, whole block | about 193,000 | 207,293 routed (8 x 19,038 + 54,989), 7.4% over at READ_BUFFER_DEPTH = 2 | pass-8 |
+| SLVT share | at most 28% of cells | lane 20.4% (pass-7), top 10.0% | pass-8 |
 | Lane utilization | 58% | 58.6% routed (57.9% by `check_utilization`) | pass-7 |
 | Block aspect, lanes | 3:1, lanes 1:2 | 609.12 x 203.04 um; lane 52.38 x 104.76 um (2.0000:1) | pass-6 |
 | Channels | at most 10 um | at most 10.000 um (check_outline passes) | pass-6 |
-| Skew within a level | 80 ps | flat, func: top clk_half/clk_core 20.8 ps at SS, 75.5 ps at FF (met; hold -5.7 ps at FF) | pass-7 |
-| Skew across the hierarchy | 100 ps | flat: every lane interface meets 100 ps in func and shift at SS and FF, with positive hold in shift mode (pass-6 missed shift at all eight) | pass-7 |
-| Insertion delay | 595 / 715 ps | flat, SS: clk_core sinks to 583.6 to 593.4 ps in the lanes (met) and 620.1 ps in the top, 296 of its 12,496 sinks over (missed); divided sinks to 599.7 ps (met); trunk 286.6 to 295.6 ps routed | pass-7 |
+| Skew within a level | 80 ps | flat, func: top clk_half/clk_core 72.6 ps at FF (met; hold -22.4 ps at FF); top clk_core tree spread 88.6 ps on placement parasitics (check_clock_tree, missed) | pass-8 |
+| Skew across the hierarchy | 100 ps | flat: every lane interface meets 100 ps, setup and hold in func and shift at SS and FF | pass-8 |
+| Insertion delay | 595 / 715 ps | flat, SS: clk_core sinks to 588.2 to 596.4 ps in the lanes (lanes 4 to 7 over by up to 1.4 ps) and 612.0 ps in the top, 14 of its 12,496 sinks over (missed; pass-7: 620.1 ps, 296 over); divided sinks to 602.6 ps (met); trunk 291.8 to 298.6 ps routed | pass-8 |
 | Mutants, coverage | 85% / 90% | lane 28 of 30 (93.3%), 26 of 30 (86.7%) by the top bench alone; top 29 of 30 (96.7%); lines and branches 100% (lane), 99.8% and 99.5% (top) | pass-6 |
 | Lane power | none | 10.17 mW (workload, TT) | pass-7 |
-| Static IR drop | 1.0% lane, 2.0% top | lane 0.32% (2.23 mV); top 2.012% VDD (14.1 mV), 2.002% VSS (missed; pass-6: 2.31%, pass-3: 5.40%) | pass-7 |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.32% (2.23 mV, pass-7); top 1.90% VDD (13.3 mV), 1.85% VSS (met; pass-7: 2.012%, pass-3: 5.40%) | pass-8 |
 | Sign-off | SIGNOFF PASS at both levels | lane: SIGNOFF PASS, 27 checks (pass-7); top: not signed off; pass-7 judged slack, electrical, IR drop and macros only (macros passes, slack and electrical open); pass-6's full run passed 23 checks | pass-7, pass-6 |
 
 ## Status
@@ -94,23 +95,28 @@ What is built and checked:
   check-lane-views-test`, `make crossing-report-test`, `make views-test`,
   `tests/cases/grid_unjoined_bank.tcl`).
 
-What is open is listed in `signoff/pending` and in `runs/pass-7.rst`
-(sections 4 and 6). In short:
+What is open is listed in `signoff/pending` and in `runs/pass-8.rst`
+(sections 4 to 7). In short:
 
-- Hold at the top. At FF the divider's phase paths into the round
-  controller miss by 16.1 ps after routing, and in shift mode the top's
-  inputs that run straight into the lanes miss by up to 20.2 ps at FF. The
-  top's hold repair leaves the shift mode out, since at the top it added
-  2,562 buffers and stalled the global route.
-- Slew at the top: 11 pins at SS over 320 ps (pass-6: 579), on long nets
-  of the collection tree that need repeaters along their length.
-- IR drop in the top: 2.012% on VDD and 2.002% on VSS against 2.0%
-  (pass-6: 2.31%). The top's clock-pin slew, drc, lvs and routing were not
-  judged on the pass-7 layout.
-- Insertion delay. On flat timing of the routed pass-7 layout every
-  lane's sinks meet 595 ps (583.6 to 593.4 ps), but 296 of the top's
-  sinks exceed it, the latest at 620.1 ps (pass-6: 649.5 ps). The routed
-  trunk takes 287 to 296 ps against its 250 ps budget.
+- Hold at the top. At FF 3 endpoints miss by up to 22.4 ps in the
+  functional mode: the round controller's command register, whose path
+  from the register port (a `clk_half` to `clk_core` crossing) became the
+  worst there once the routed ECO had put delay cells on the divider's
+  branch; the ECO's insertion step treats only the worst path of an
+  endpoint. In shift mode 3 scan paths between bitmap merges miss by
+  0.9 ps at FF.
+- Flat timing (9 of 116 rows miss): setup at SS into six lanes' `clk_half`
+  registers, worst -42.4 ps from `scan_in` behind its port delay cell on
+  the west edge; the top's crossing hold at FF (-22.4 ps).
+- Insertion delay. On flat timing of the routed pass-8 layout 14 of the
+  top's sinks exceed 595 ps (612.0 ps at the header store; pass-7: 296 at
+  620.1 ps) and lanes 4 to 7 reach 595.7 to 596.4 ps; the trunk takes 292
+  to 299 ps against its 250 ps budget.
+- The lane views at the `wd*_flop_dirty` pins differ from flat timing by
+  up to 36.0 ps (30 allowed), since the port delay cells drive them with
+  slower edges than the view assumes.
+- The top's `clk_core` tree spread is 88.6 ps against 80 on placement
+  parasitics (`check_clock_tree`).
 
 ## Tools
 
