@@ -395,3 +395,8 @@ table.
        report 1 of 50 rows missed
      - top's sinks to 612.0 ps, lanes' to 596.4 ps; top crossing hold
        -22.4 ps at FF with 72.6 ps skew
+   * - snap_top
+     - ``signoff run signoff/snap_top.toml -j 8 --record`` (pass-8)
+     - OPEN, 28 passed; open slack
+     - setup +0.4 ps, hold -22.4 ps at FF; power 247.4 mW; drc, lvs,
+       routing, clocks, ir, electrical pass

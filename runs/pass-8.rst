@@ -177,8 +177,7 @@ build/signoff/snap_top_p8q`` on the final top gave:
 The IR check failed there only on its pending row, which was then
 removed with the electrical and clocks rows (the clocks check passed on
 pass-7's layout: ``--only clocks``, 13 of 14 items and its pending row).
-The full run, ``signoff run signoff/snap_top.toml -j 8 --record``, is
-given in section 6.
+The full run is given in section 6.
 
 The misses have the following causes.
 
@@ -248,7 +247,45 @@ the pictures (the committed ones are pass-7's).
 6 Full sign-off of the top
 ==========================
 
-FULL_SIGNOFF_PLACEHOLDER
+``signoff run signoff/snap_top.toml -j 8 --record`` on the final top, with
+the pending rows of section 4.3, gave **SIGNOFF OPEN**: 28 checks pass,
+slack alone is open under its row, and drc, lvs, routing, clocks, sdc and
+the function checks pass on this layout (pass-6's full run: 23 passed).
+The top's power is 247.4 mW in the workload at TT.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 41 s
+   PASS  placement    4 of 4 items passed, 53 s
+   PASS  design       14 of 14 items passed, 70 s
+   PASS  structure    7 of 7 items passed, 80 s
+   PASS  equiv        6 of 6 items passed, 134 s
+   PASS  grid         7 of 7 items passed, 152 s
+   PASS  bench        16 of 16 items passed, 197 s
+   PASS  parasitics   3 of 3 items passed, 275 s
+   PASS  electrical   13 of 13 items passed, 277 s
+   OPEN  slack        34 of 36 items passed, 280 s
+   PASS  corners      11 of 11 items passed, 281 s
+   PASS  crossings    5 of 5 items passed, 284 s
+   PASS  coverage     3 of 3 items passed, 305 s
+   PASS  power        3 of 3 items passed, 362 s
+   PASS  lvs          7 of 7 items passed, 598 s
+   PASS  ir           2 of 2 items passed, 1001 s
+   PASS  gatesim      24 of 24 items passed, 1451 s
+   PASS  macros       19 of 19 items passed, 1572 s
+   PASS  rtl          6 of 6 items passed, 1698 s
+   PASS  routing      5 of 5 items passed, 1953 s
+   PASS  clocks       13 of 13 items passed, 2783 s
+   PASS  exceptions   3 of 3 items passed, 2784 s
+   PASS  constrained  19 of 19 items passed, 2784 s
+   PASS  sdc          21 of 21 items passed, 2793 s
+   PASS  mutants      2 of 2 items passed, 2895 s
+   PASS  drc          3 of 3 items passed, 3252 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF OPEN snap_top (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
 
 7 Next pass
 ===========

@@ -23,7 +23,8 @@ and the routed ECO now places and routes delay cells where no swap mends
 hold. Judged by the sign-off command, the top now meets setup in every
 mode and corner, the slew, capacitance and fanout limits (pass-7: 11 slew
 pins over) and its IR-drop share (1.90% VDD, 1.85% VSS against 2.0%;
-pass-7: 2.012%); it misses hold at FF on 3 endpoints in the functional
+pass-7: 2.012%). Its full sign-off run ends SIGNOFF OPEN: 28 checks pass,
+drc, lvs, routing and clocks among them, and slack is open: it misses hold at FF on 3 endpoints in the functional
 mode (-22.4 ps, the register port's command into the round controller, a
 `clk_half` to `clk_core` crossing) and on 3 scan paths in shift mode
 (-0.9 ps). Each miss is listed in `signoff/pending` with its cause
@@ -53,7 +54,7 @@ far, and names the run that gave each (records in `runs/`).
 | Mutants, coverage | 85% / 90% | lane 28 of 30 (93.3%), 26 of 30 (86.7%) by the top bench alone; top 29 of 30 (96.7%); lines and branches 100% (lane), 99.8% and 99.5% (top) | pass-6 |
 | Lane power | none | 10.17 mW (workload, TT) | pass-7 |
 | Static IR drop | 1.0% lane, 2.0% top | lane 0.32% (2.23 mV, pass-7); top 1.90% VDD (13.3 mV), 1.85% VSS (met; pass-7: 2.012%, pass-3: 5.40%) | pass-8 |
-| Sign-off | SIGNOFF PASS at both levels | lane: SIGNOFF PASS, 27 checks (pass-7); top: not signed off; pass-7 judged slack, electrical, IR drop and macros only (macros passes, slack and electrical open); pass-6's full run passed 23 checks | pass-7, pass-6 |
+| Sign-off | SIGNOFF PASS at both levels | lane: SIGNOFF PASS, 27 checks (pass-7); top: SIGNOFF OPEN, 28 checks pass and slack is open (hold at FF on 3 + 3 endpoints), drc, lvs, routing, clocks and IR drop among those passed (not signed off) | pass-7, pass-8 |
 
 ## Status
 
