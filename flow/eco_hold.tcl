@@ -57,19 +57,19 @@ set swapped 0
 # found before it then points at vertices that are gone (on the routed top
 # the timer stopped in the second path's expansion, signal 11 or an
 # assertion in Properties::getProperty)
+source flow/eco_paths.tcl
 for {set round 0} {$round < $eco_rounds} {incr round} {
-  set paths [find_timing_paths -path_delay min -sort_by_slack -group_path_count 200 \
-    -endpoint_path_count 1 -slack_max 0]
+  set paths [failing_hold_paths 0 1]
   if {![llength $paths]} {
     break
   }
   set candidates {}
   foreach path $paths {
     set names {}
-    foreach point [lreverse [get_property $path points]] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
-      lappend names [get_full_name $pin]
+    foreach name [lindex $path 2] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+      lappend names $name
     }
     lappend candidates $names
   }

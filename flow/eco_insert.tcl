@@ -18,7 +18,8 @@ report_worst_slack -min -digits 1
 set setup_floor [expr {0.5 * $core_period}]
 
 
-# An endpoint that the swaps leave under hold takes delay cells at the
+# A path that the swaps leave under the threshold of eco_paths.tcl, in the
+# functional mode or in the shift plan, takes delay cells at the
 # latest input pin of its path whose setup slack at this corner stays over
 # half a period, so that the delay lands on the hold path's own branch and
 # not on a setup path that shares the endpoint: pass-8's round controller
@@ -30,20 +31,29 @@ set setup_floor [expr {0.5 * $core_period}]
 # incremental global routes, with the rest of the routing kept.
 set delay_cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_R] 0]
 set cell_delay 30.0
-set paths [find_timing_paths -path_delay min -sort_by_slack -group_path_count 200 \
-  -endpoint_path_count 1 -slack_max 0]
-# Each path is expanded into names before any pin's slack is asked for:
-# that query updates the timer, and a path found before it then points at
-# vertices that are gone (signal 11 on pass-8's top)
-set expanded {}
-foreach path $paths {
-  set names {}
-  foreach point [lreverse [get_property $path points]] {
-    lappend names [get_full_name [get_property $point pin]]
+# Every failing path of an endpoint is taken, from each launching clock,
+# not only its worst (eco_paths.tcl): on pass-8's top the register port's
+# path into the command register missed by 22.4 ps behind the divider's
+# path into the same pin, and was left once the divider's branch had its
+# cells.
+source flow/eco_paths.tcl
+set expanded [failing_hold_paths $eco_hold_threshold 20]
+set functional_paths [llength $expanded]
+# The shift mode's failing paths, from eco_shift_plan.tcl, join them; their
+# pins are chosen by the same functional setup floor, since the cells serve
+# both modes
+set channel [open $build_dir/6_1_shift_plan.txt]
+set shift_paths 0
+foreach line [split [read $channel] "\n"] {
+  if {[string trim $line] eq ""} continue
+  if {[llength $line] != 3 || ![string is double -strict [lindex $line 0]]} {
+    utl::error FLW 99 "6_1_shift_plan.txt: line not understood: $line"
   }
-  lappend expanded [list [get_property $path slack] \
-    [get_full_name [get_property $path endpoint]] $names]
+  lappend expanded $line
+  incr shift_paths
 }
+close $channel
+utl::info FLW 100 "$functional_paths functional and $shift_paths shift hold paths under $eco_hold_threshold ps"
 set plan {}
 foreach item $expanded {
   lassign $item slack endpoint names
@@ -51,6 +61,8 @@ foreach item $expanded {
   foreach name $names {
     set pin [get_pins -quiet $name]
     if {$pin eq "" || [get_property $pin direction] ne "input" || [get_property $pin is_clock]} continue
+    # A cell kept from change (the port buffers) keeps its input net too
+    if {[[[sta::sta_to_db_pin $pin] getInst] isDoNotTouch]} continue
     set setup [get_property $pin slack_max]
     if {$setup ne "" && $setup >= $setup_floor} {
       set target $name
