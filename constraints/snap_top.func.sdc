@@ -183,6 +183,16 @@ set_false_path -setup -to [get_ports scan_out[*]]
 # this cut too, since scan_en alone selects that scan input.
 set_false_path -setup -through [get_pins u_lane*/scan_out[*]]
 
+# Each scan_in port runs through its port buffer into one lane's scan_in
+# pin (the flow checks that when it places the buffer), and the register
+# there takes the bit on its scan input only in shift mode, where the shift
+# constraints time it. The setup check from the port is cut here as well;
+# its hold check stays. The lane's view carries no functional arc at these
+# pins, so only flat timing saw the cut paths (pass-8: -42.4 ps at SS into
+# u_lane0's clk_half registers). The testbench assertion scan_en_low_in_func
+# covers this cut too.
+set_false_path -setup -from [get_ports scan_in[*]]
+
 # ============================================================================
 # Resets
 # ============================================================================

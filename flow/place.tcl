@@ -51,16 +51,18 @@ estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
 
 # The inputs that a level names, each running straight into one pin of a
-# hardened block, take a delay cell as their port buffer (see the level's
-# config for the reason). The cell is kept from the repairs that follow.
-if {[info exists block_input_buffer]} {
-  set delay_master [lindex [get_lib_cells */$block_input_buffer] 0]
-  set count 0
-  set delay_cells {}
-  foreach pattern $block_input_ports {
+# hardened block, take a cell of the level's choosing as their port buffer
+# (see the level's config for the reasons): a delay cell where hold is
+# short, a fast buffer where setup is. The cells are kept from the repairs
+# that follow.
+proc swap_port_buffers {master_name patterns} {
+  global port_buffer hard_blocks
+  set master [lindex [get_lib_cells */$master_name] 0]
+  set cells {}
+  foreach pattern $patterns {
     set ports [get_ports -quiet $pattern]
     if {![llength $ports]} {
-      utl::error FLW 81 "block_input_ports: $pattern matches no port"
+      utl::error FLW 81 "port buffer swap: $pattern matches no port"
     }
     foreach port $ports {
       set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
@@ -79,17 +81,27 @@ if {[info exists block_input_buffer]} {
         utl::error FLW 84 "[get_full_name $port] does not run straight into one pin of a hardened block"
       }
       set cell [get_cells [$buffer getName]]
-      replace_cell $cell $delay_master
-      lappend delay_cells $cell
-      incr count
+      replace_cell $cell $master
+      lappend cells $cell
     }
   }
+  utl::info FLW 82 "[llength $cells] inputs into hardened blocks buffered by $master_name"
+  return $cells
+}
+set kept_port_buffers {}
+if {[info exists block_input_buffer]} {
+  lappend kept_port_buffers {*}[swap_port_buffers $block_input_buffer $block_input_ports]
+}
+if {[info exists fast_input_buffer]} {
+  lappend kept_port_buffers {*}[swap_port_buffers $fast_input_buffer $fast_input_ports]
+}
+if {[llength $kept_port_buffers]} {
   # The new masters' supply pins join the grid before the cells are kept
   # from change: global_connect leaves a dont_touch cell as it is, and
-  # pass-8's top carried these 3,376 cells off the supply nets to sign-off
+  # pass-8's top carried its 3,376 port delay cells off the supply nets to
+  # sign-off
   global_connect
-  set_dont_touch $delay_cells
-  utl::info FLW 82 "$count inputs into hardened blocks buffered by $block_input_buffer"
+  set_dont_touch $kept_port_buffers
 }
 foreach {port value} $held_inputs {
   set net [[[ord::get_db_block] findBTerm $port] getNet]

@@ -195,6 +195,15 @@ set block_input_ports {
   wd*_valid* wd*_addr0* wd*_addr1* wd*_flop_dirty*
   sr*_req_ready sr*_rsp_data* scan_in*
 }
+# sr*_rsp_valid takes a fast port buffer instead. In flat timing of
+# pass-8's layout, its paths into the lanes' read buffers missed setup at
+# SS by up to 14.8 ps in five lanes (the lane's 830 ps budget counts from
+# its own pin, and the top's port buffer, a BUFx2 LVT at 61.8 ps, comes on
+# top of it), while sign-off of the top read 31.9 to 62.4 ps of setup there
+# from the lane's view; hold at FF had 12.9 ps (shift) and 31.9 ps (func)
+# at the least. An SLVT BUFx4f, faster at every corner, drives the pin.
+set fast_input_buffer BUFx4f_ASAP7_75t_SL
+set fast_input_ports  {sr*_rsp_valid}
 
 # The top's segment of each chain leaves lane 7 westwards through a band
 # of the clk_core tree and ends on the clk_half registers of the register
