@@ -143,9 +143,16 @@ if {[dict size $plan]} {
     close $channel
     set cleared 0
     foreach {match name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-      set name [string map {\\ ""} $name]
+      # The message gives the database's name, whose brackets are escaped;
+      # the plain name is tried as well
       set iterm [$block findITerm $name]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ ""} $name]]
+      }
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::warn FLW 104 "$name: no such pin on a net in the database"
+        continue
+      }
       set net [$iterm getNet]
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
