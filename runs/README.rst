@@ -206,6 +206,27 @@ belong to routing. Cells follow the
      - 0
      - 54,989
      - `pass-8 <pass-8.rst>`_
+   * - pass-9
+     - snap_lane
+     - detailed route, ECO with routed delay cells, GDS
+     - +12.5 (sign-off)
+     - 0.0
+     - +3.1 (sign-off)
+     - none left to the router
+     - 0
+     - 19,081
+     - `pass-9 <pass-9.rst>`_
+   * - pass-9
+     - snap_top
+     - detailed route; ECO routing its delay cells at the end of the
+       session
+     - -85.4 routed before the ECO (flow, SS)
+     - -5,477.1 routed before the ECO
+     - -27.5 at FF after the ECO's swaps (flow)
+     - 0 after the first global route
+     - 1 left by the router, rerouted by the ECO
+     - 54,988 at global route
+     - `pass-9 <pass-9.rst>`_
 
 2 Bench and sign-off runs
 =========================
@@ -400,3 +421,13 @@ table.
      - OPEN, 28 passed; open slack
      - setup +0.4 ps, hold -22.4 ps at FF; power 247.4 mW; drc, lvs,
        routing, clocks, ir, electrical pass
+   * - snap_top
+     - ``signoff run signoff/snap_top.toml -j 4 --only slack`` on pass-8's
+       routed top with pass-9's ECO, in a scratch copy (trial)
+     - FAIL only on the pending row snap_top:slack, which nothing under it
+       failed; all 36 other items pass
+     - setup +0.38 ps, hold +1.6 ps in every mode and corner
+   * - snap_lane
+     - ``signoff run signoff/snap_lane.toml -j 3 --record`` (pass-9)
+     - **SIGNOFF PASS**, 27 checks
+     - setup +12.5 ps, hold +3.1 ps, power 10.17 mW, IR drop 0.32%

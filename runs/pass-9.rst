@@ -8,7 +8,9 @@ pass-9: the routed ECO by launching clock and mode, both levels anew
 Both levels were built from synthesis in an empty build folder, from the
 commits of this pass (``7d2487d`` for the flow, ``635a5fa`` for the top's
 constraints and port buffers): ``make NUM_THREADS=8 lane``, then ``make
-NUM_THREADS=8 grt-top`` and ``make NUM_THREADS=12 gds-top``. The lane's
+NUM_THREADS=8 grt-top`` and ``make NUM_THREADS=12 gds-top``. The top's ECO
+stopped once and its last step was run again from commit ``41d8fc3``
+(section 4.2). The lane's
 synthesis, floorplan, placement, trees and global route came out byte for
 byte as pass-7's (``cmp`` of each database); its ECO differs (section 3).
 The top's synthesis netlist is byte for byte pass-8's.
@@ -100,7 +102,8 @@ antenna, rebuilt, levels, faults, record):
    power_mw=10.173 wire_length_um=1.3812e+05 die_area_um2=5487.3
    SIGNOFF PASS snap_lane: 27 passed
 
-Setup +12.5 ps and hold +3.1 ps (pass-7: +12.4 and +1.1 ps).
+Setup +12.5 ps and hold +3.1 ps (pass-7: +12.4 and +1.1 ps); IR drop
+0.32% VDD (2.23 mV), 0.21% VSS.
 
 ``make checks-lane DATABASE=build/snap_lane/6_final.odb`` passed
 utilization (58.0%; sign-off's figure 58.7%), outline (52.38 x 104.76 um)
@@ -157,3 +160,80 @@ The route stage ran 61 iterations in 89 minutes at 12 threads (peak
 ``u_bitmap5.u_bank0.u_macro`` (net11896). The ECO's first step routed
 that net again: its detailed routing swept the whole die twice (42
 violations after the first sweep) and ended with none, in 47 minutes.
+
+The routed top read -85.4 ps of setup at SS on 358 endpoints before the
+ECO (its own extraction). The setup step swapped 687 cells for their SLVT
+twins in three rounds and 9 drivers of nets over the slew limit (696 in
+all). The hold step at FF started from -38.2 ps, swapped 16 cells and
+left -27.5 ps. The plans then held 20 functional paths and 30 shift paths
+under 3.0 ps (the shift mode's worst -2.0 ps), and the insertion step
+chose 31 pins for 32 delay cells: two at ``_62000_/B`` (the divider's
+branch into the round controller's command register), one at
+``_62002_/A`` (the register port's branch into it), and others at
+collection, bitmap and AXI-port registers, a memory's write data and 16
+lane inputs (``sr*_rsp_data``).
+
+Its detailed routing stopped 30 minutes in, in the second optimization
+iteration, on DRT-1231 (``u_port7.beat_data_q[139]_reg/SI`` has no access
+point), a net that the ECO had not touched, beside a new cell. The step
+was changed to route again with that net's wires destroyed (commit
+``1c8027a``; its first try looked the pin up by the unescaped name, found
+nothing and stopped on FLW-103 at the same point, so commit ``41d8fc3``
+looks it up by the database's escaped name first), and ``eco_insert.tcl``
+was run again by hand on the same
+``6_1_swap.odb`` and plans, followed by the ECO's report block and ``make
+NUM_THREADS=12 gds-top`` with both levels' ``6_1_eco.odb`` held by ``make
+-o`` (the change acts only when the routing stops, which the lane's ECO
+never did; the earlier steps of the top's ECO are unchanged).
+
+4.3 State at the end of this session
+------------------------------------
+
+The second run of ``eco_insert.tcl`` (commit ``41d8fc3``) was still
+routing the delay cells when this record was written; the top has no
+final database of this pass yet. Sign-off of the top, flat timing,
+insertion, the lane-view comparison, the top's own checks, the hand-off
+views and the pictures were not run on pass-9's top. The committed
+pictures (pass-8's top, pass-7's lane and outlines) and the crossing
+report (pass-8) stand, as their titles say. The top's scan shift
+simulation ran on pass-9's placement (``make scan-sim-top``, the chains'
+order is set there): all 8 chains shift correctly over 5,070 cycles.
+
+5 Prepared for the next pass
+============================
+
+Three changes were tried in a scratch copy of the repository on pass-9's
+lane. They are committed on the branch ``next-pass`` (commit ``7fe4cf4``),
+not on the line that built this pass, since the runs of this pass were
+still reading the working tree:
+
+- The insertion step's pin is chosen by the slow corner's setup slack as
+  well (a session at SS writes it for every pin of the plans), and of the
+  pins that keep setup at both corners the one with the most slack at SS
+  takes the cells. On pass-9's routed lane the 56 cells of that trial went
+  to the gate inputs before the read buffer's data pins (658 ps of setup
+  at SS for the first, against 201 ps at the data pin that pass-9 chose).
+- The lane's state-read inputs take 60 ps of allowance for the top's port
+  buffer and wire in the lane's functional constraints (890 ps at the
+  lane pin), with the allowance 0 in flat timing, where the top's cells
+  are present. With it the routed lane's ``clk_half`` group read -7.4 ps
+  before its ECO, and after the ECO's swaps and the new pin choice the
+  lane view's setup arc at ``sr_rsp_valid`` fell from 441.0 ps (pass-9,
+  at a 5 ps edge) to 397.5 ps.
+- The lane view's divided-pin checks become tables over the edge at the
+  pin (5 to 160 ps), measured by ``scripts/lane_divided_arcs.tcl`` at each
+  slew, in place of scalars at an ideal edge: at ``wd_flop_dirty[64]`` the
+  setup margin moves by 36.5 ps over that range, the difference that
+  check-lane-views found on pass-8's top.
+
+6 Next pass
+===========
+
+1. Merge the branch ``next-pass`` (section 5), rebuild both levels, and
+   judge check-lane-views with the tabled views against flat timing.
+2. The top: its final database of this pass, if the ECO run ends, and then
+   the full sign-off; otherwise the full rebuild of the next pass.
+3. The ECO's detailed routing sweeps the whole die twice for any change
+   (about 15 minutes each at 12 threads on the top): the last violation
+   of the route stage (one M2 spacing at a memory pin) cost the ECO 47
+   minutes before its swaps began.

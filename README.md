@@ -14,21 +14,27 @@ register port, with 21 SRAM macros.
 
 ![snap_lane after routing, pass-7](doc/images/snap_lane_route.png)
 
-The block is **not signed off**. In the eighth pass (run pass-8) the top
-was built again from synthesis on pass-7's lane, which stays **SIGNOFF
-PASS** (27 checks, setup +12.4 ps, hold +1.1 ps). The top's inputs that
-run straight into the lanes take a hold buffer as their port buffer, long
-wires are split at placement and global route, the M5 straps are wider,
-and the routed ECO now places and routes delay cells where no swap mends
-hold. Judged by the sign-off command, the top now meets setup in every
-mode and corner, the slew, capacitance and fanout limits (pass-7: 11 slew
-pins over) and its IR-drop share (1.90% VDD, 1.85% VSS against 2.0%;
-pass-7: 2.012%). Its full sign-off run ends SIGNOFF OPEN: 28 checks pass,
-drc, lvs, routing and clocks among them, and slack is open: it misses hold at FF on 3 endpoints in the functional
-mode (-22.4 ps, the register port's command into the round controller, a
-`clk_half` to `clk_core` crossing) and on 3 scan paths in shift mode
-(-0.9 ps). Each miss is listed in `signoff/pending` with its cause
-(`runs/pass-8.rst`). The RTL is frozen at commit c6ea8c0, with two
+The block is **not signed off**. In the ninth pass (run pass-9) both
+levels were built again from synthesis in an empty build folder. The lane
+is **SIGNOFF PASS** (27 checks, setup +12.5 ps, hold +3.1 ps; its stages
+up to global route repeat pass-7's byte for byte). The routed ECO was
+reworked: setup swaps first, then hold swaps, then routed delay cells on
+every hold path under 3 ps from each launching clock in both modes; tried
+on pass-8's routed top, it brought the sign-off command's slack check to
+pass in every mode and corner (setup +0.38 ps, hold +1.6 ps; `--only
+slack`, scratch copy), where pass-8's own ECO had left hold at FF at
+-22.4 ps (func) and -0.9 ps (shift). Pass-9's top was routed, and its ECO
+was still routing the delay cells at the end of the session, after a stop
+on a pin without access point (DRT-1231), which the ECO now meets by
+clearing that net's wires and routing again (not yet seen through); its
+sign-off has not run. The top's last full sign-off is pass-8's: SIGNOFF
+OPEN, 28 checks pass, drc, lvs, routing and clocks among them, and slack
+is open. Each open item is listed in `signoff/pending` with its cause
+(`runs/pass-8.rst`, `runs/pass-9.rst`). Changes for the next pass (delay
+cells chosen by the slow corner's setup as well, an allowance for the
+top's port buffer at the lane's state-read inputs, and lane views whose
+divided-pin checks are tables over the edge) are on the branch
+`next-pass`, not yet built. The RTL is frozen at commit c6ea8c0, with two
 changes after the freeze (commit 6dda098 for the top's long paths, and
 commit 419b83a, which makes the two clock cells that the RTL
 instantiates SLVT; specification section 10.2.1).
@@ -40,21 +46,21 @@ far, and names the run that gave each (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core period | 833.3 ps | lane: sign-off setup +12.4 ps, hold +1.1 ps in every mode and corner (pass-7); top: setup met in every mode and corner (+0.4 ps in the flow), hold -22.4 ps at FF on 3 endpoints (func) and -0.9 ps at FF on 3 (shift) (missed; pass-7: -16.1 ps on 621 and -20.2 ps on 2,771) | pass-8 |
+| clk_core period | 833.3 ps | lane: sign-off setup +12.5 ps, hold +3.1 ps in every mode and corner (pass-9); top: setup met in every mode and corner (+0.4 ps in the flow), hold -22.4 ps at FF on 3 endpoints (func) and -0.9 ps at FF on 3 (shift) (missed, pass-8); pass-8's route with pass-9's ECO: slack check passes, setup +0.38 ps, hold +1.6 ps (`--only slack`, trial) | pass-8, pass-9 |
 | Placed timing within 5% of the period | WNS >= -42 ps | lane -18.0 ps (pass-4); top +11.3 ps at placement, +0.4 ps after the clock tree | pass-4, pass-7 |
 | Journal rate | at most 18 cycles per 8 segments | 18.0 | sign-off bench, pass-6 |
 | Placed cells, whole block | about 193,000 | 207,293 routed (8 x 19,038 + 54,989), 7.4% over at READ_BUFFER_DEPTH = 2 | pass-8 |
-| SLVT share | at most 28% of cells | lane 20.4% (pass-7), top 10.0% | pass-8 |
-| Lane utilization | 58% | 58.6% routed (57.9% by `check_utilization`) | pass-7 |
+| SLVT share | at most 28% of cells | lane 20.4% (pass-9), top 10.0% (pass-8) | pass-8, pass-9 |
+| Lane utilization | 58% | 58.7% routed (58.0% by `check_utilization`) | pass-9 |
 | Block aspect, lanes | 3:1, lanes 1:2 | 609.12 x 203.04 um; lane 52.38 x 104.76 um (2.0000:1) | pass-6 |
 | Channels | at most 10 um | at most 10.000 um (check_outline passes) | pass-6 |
 | Skew within a level | 80 ps | flat, func: top clk_half/clk_core 72.6 ps at FF (met; hold -22.4 ps at FF); top clk_core tree spread 88.6 ps on placement parasitics (check_clock_tree, missed) | pass-8 |
 | Skew across the hierarchy | 100 ps | flat: every lane interface meets 100 ps, setup and hold in func and shift at SS and FF | pass-8 |
 | Insertion delay | 595 / 715 ps | flat, SS: clk_core sinks to 588.2 to 596.4 ps in the lanes (lanes 4 to 7 over by up to 1.4 ps) and 612.0 ps in the top, 14 of its 12,496 sinks over (missed; pass-7: 620.1 ps, 296 over); divided sinks to 602.6 ps (met); trunk 291.8 to 298.6 ps routed | pass-8 |
 | Mutants, coverage | 85% / 90% | lane 28 of 30 (93.3%), 26 of 30 (86.7%) by the top bench alone; top 29 of 30 (96.7%); lines and branches 100% (lane), 99.8% and 99.5% (top) | pass-6 |
-| Lane power | none | 10.17 mW (workload, TT) | pass-7 |
-| Static IR drop | 1.0% lane, 2.0% top | lane 0.32% (2.23 mV, pass-7); top 1.90% VDD (13.3 mV), 1.85% VSS (met; pass-7: 2.012%, pass-3: 5.40%) | pass-8 |
-| Sign-off | SIGNOFF PASS at both levels | lane: SIGNOFF PASS, 27 checks (pass-7); top: SIGNOFF OPEN, 28 checks pass and slack is open (hold at FF on 3 + 3 endpoints), drc, lvs, routing, clocks and IR drop among those passed (not signed off) | pass-7, pass-8 |
+| Lane power | none | 10.17 mW (workload, TT) | pass-9 |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.32% (2.23 mV, pass-9); top 1.90% VDD (13.3 mV), 1.85% VSS (met; pass-7: 2.012%, pass-3: 5.40%) | pass-8, pass-9 |
+| Sign-off | SIGNOFF PASS at both levels | lane: SIGNOFF PASS, 27 checks (pass-9); top: SIGNOFF OPEN, 28 checks pass and slack is open (hold at FF on 3 + 3 endpoints), drc, lvs, routing, clocks and IR drop among those passed (not signed off; pass-8); pass-9's top not yet judged | pass-8, pass-9 |
 
 ## Status
 
@@ -67,8 +73,10 @@ What is built and checked:
 - Constraints for the func and shift modes of both levels (`constraints/`).
 - The flow (`flow/`): synthesis, floorplan with scan flops, power grid,
   placement with chain stitching, clock trees, fast-corner hold repair,
-  global and detailed routing, a like-footprint ECO on the routed database
-  (hold at the fast corner, then setup at the slow one), the final views
+  global and detailed routing, an ECO on the routed database (the
+  router's last violations, like-footprint swaps for setup at the slow
+  corner and for hold at the fast one, then routed delay cells on the hold
+  paths that no swap mended, in both modes), the final views
   and the layout stream, and the lane's abstract (open pin bands) and
   timing views, one corner a session, each serving both modes. At the
   top, `clk_core` and `clk_test` reach the lanes over spines placed by
@@ -97,18 +105,20 @@ What is built and checked:
   `tests/cases/grid_unjoined_bank.tcl`).
 
 What is open is listed in `signoff/pending` and in `runs/pass-8.rst`
-(sections 4 to 7). In short:
+(sections 4 to 7) and `runs/pass-9.rst`. In short:
 
-- Hold at the top. At FF 3 endpoints miss by up to 22.4 ps in the
-  functional mode: the round controller's command register, whose path
-  from the register port (a `clk_half` to `clk_core` crossing) became the
-  worst there once the routed ECO had put delay cells on the divider's
-  branch; the ECO's insertion step treats only the worst path of an
-  endpoint. In shift mode 3 scan paths between bitmap merges miss by
-  0.9 ps at FF.
-- Flat timing (9 of 116 rows miss): setup at SS into six lanes' `clk_half`
-  registers, worst -42.4 ps from `scan_in` behind its port delay cell on
-  the west edge; the top's crossing hold at FF (-22.4 ps).
+- Hold at the top (pass-8). At FF 3 endpoints miss by up to 22.4 ps in
+  the functional mode: the round controller's command register, whose
+  path from the register port (a `clk_half` to `clk_core` crossing) the
+  timer had not listed behind the divider's path; in shift mode 3 scan
+  paths between bitmap merges miss by 0.9 ps at FF. The reworked ECO
+  closed both on pass-8's route in a trial; pass-9's top is not judged.
+- Flat timing (pass-8, 9 of 116 rows miss): setup at SS into six lanes'
+  `clk_half` registers, worst -42.4 ps from `scan_in` (whose functional
+  setup pass-9 cuts, as `scan_out`'s) and -14.8 ps from `sr*_rsp_valid`
+  (pass-9 gives it a fast port buffer; the branch `next-pass` gives the
+  lane's pin an allowance for it); the top's crossing hold at FF
+  (-22.4 ps).
 - Insertion delay. On flat timing of the routed pass-8 layout 14 of the
   top's sinks exceed 595 ps (612.0 ps at the header store; pass-7: 296 at
   620.1 ps) and lanes 4 to 7 reach 595.7 to 596.4 ps; the trunk takes 292
