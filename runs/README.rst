@@ -427,6 +427,13 @@ table.
      - FAIL only on the pending row snap_top:slack, which nothing under it
        failed; all 36 other items pass
      - setup +0.38 ps, hold +1.6 ps in every mode and corner
+   * - both
+     - ``make check-lane-views`` on pass-8's routed top after the ECO trial
+       and pass-7's lane, with scalar and with tabled lane views (scratch
+       folders, the views of the branch ``next-pass``)
+     - scalar: FAIL at SS; tabled: passes at SS and FF
+     - inputs up to +36.0 ps from flat timing (scalar) against -10.3 to
+       +11.6 ps at SS and -5.5 to +5.6 ps at FF (tabled)
    * - snap_lane
      - ``signoff run signoff/snap_lane.toml -j 3 --record`` (pass-9)
      - **SIGNOFF PASS**, 27 checks

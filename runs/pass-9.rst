@@ -224,13 +224,21 @@ still reading the working tree:
   pin (5 to 160 ps), measured by ``scripts/lane_divided_arcs.tcl`` at each
   slew, in place of scalars at an ideal edge: at ``wd_flop_dirty[64]`` the
   setup margin moves by 36.5 ps over that range, the difference that
-  check-lane-views found on pass-8's top.
+  check-lane-views found on pass-8's top. Both kinds of view were written
+  for pass-7's lane (in scratch folders) and judged by ``make
+  check-lane-views`` against flat timing of pass-8's routed top after the
+  ECO trial of section 2, on both levels' SPEF: with the scalar views it
+  failed at SS as on pass-8 (inputs up to +36.0 / -34.8 ps from flat
+  timing); with the tabled views it passed at SS and at FF, every input
+  within -10.3 to +11.6 ps at SS and -5.5 to +5.6 ps at FF, outputs and
+  resets as before (up to +20.0 ps, output hold allowed 35 ps).
 
 6 Next pass
 ===========
 
 1. Merge the branch ``next-pass`` (section 5), rebuild both levels, and
-   judge check-lane-views with the tabled views against flat timing.
+   judge check-lane-views with the tabled views against flat timing of
+   the new layout.
 2. The top: its final database of this pass, if the ECO run ends, and then
    the full sign-off; otherwise the full rebuild of the next pass.
 3. The ECO's detailed routing sweeps the whole die twice for any change
