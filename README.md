@@ -125,7 +125,9 @@ What is open is listed in `signoff/pending` and in `runs/pass-8.rst`
   to 299 ps against its 250 ps budget.
 - The lane views at the `wd*_flop_dirty` pins differ from flat timing by
   up to 36.0 ps (30 allowed), since the port delay cells drive them with
-  slower edges than the view assumes.
+  slower edges than the view assumes. Views whose divided-pin checks are
+  tables over the edge (branch `next-pass`) pass the comparison at SS and
+  FF, inputs within -10.3 to +11.6 ps, on pass-8's routed top.
 - The top's `clk_core` tree spread is 88.6 ps against 80 on placement
   parasitics (`check_clock_tree`).
 
