@@ -189,8 +189,10 @@ never did; the earlier steps of the top's ECO are unchanged).
 4.3 State at the end of this session
 ------------------------------------
 
-The second run of ``eco_insert.tcl`` (commit ``41d8fc3``) was still
-routing the delay cells when this record was written; the top has no
+The second run of ``eco_insert.tcl`` (commit ``41d8fc3``) stopped on the
+same DRT-1231 at the same point, destroyed the wires of that pin's net
+(``_08013_``, FLW-102) and began its routing again in the same session;
+it was still routing when this record was written, and the top has no
 final database of this pass yet. Sign-off of the top, flat timing,
 insertion, the lane-view comparison, the top's own checks, the hand-off
 views and the pictures were not run on pass-9's top. The committed
@@ -245,3 +247,9 @@ still reading the working tree:
    (about 15 minutes each at 12 threads on the top): the last violation
    of the route stage (one M2 spacing at a memory pin) cost the ECO 47
    minutes before its swaps began.
+
+7 Continuous integration
+========================
+
+``.ci/run`` in a fresh clone of commit ``7987698``, with ``env -i`` and an
+empty HOME (``SIGNOFF_JOBS=4``), passed (rc 0).
