@@ -79,10 +79,17 @@ set_input_delay  {*}$quarter_outside -min 0    $write_detect_inputs
 set_output_delay {*}$quarter_outside -max 1500 [get_ports wd_stall]
 set_output_delay {*}$quarter_outside -min 0    [get_ports wd_stall]
 
-# State-read requests out in 0.75 ns, responses in 0.83 ns
+# State-read requests out in 0.75 ns, responses in 0.83 ns. The responses
+# reach the lane through a port buffer of the top (a BUFx4f on
+# sr*_rsp_valid), which the lane's own budget does not see; the lane keeps
+# 60 ps for it, so that its timing view leaves the top that margin. Flat
+# timing, which times the top's buffer itself, sets the allowance to 0.
+if {![info exists ::top_port_allowance]} {
+  set ::top_port_allowance 60
+}
 set state_read_inputs  [get_ports {sr_req_ready sr_rsp_valid sr_rsp_data[*]}]
 set state_read_outputs [get_ports {sr_req_valid sr_req_segment[*]}]
-set_input_delay  {*}$half_outside -max 830 $state_read_inputs
+set_input_delay  {*}$half_outside -max [expr {830 + $::top_port_allowance}] $state_read_inputs
 set_input_delay  {*}$half_outside -min 0   $state_read_inputs
 set_output_delay {*}$half_outside -max 750 $state_read_outputs
 set_output_delay {*}$half_outside -min 0   $state_read_outputs

@@ -7,23 +7,28 @@
 #   eco_drc.tcl         the router's last violations, rerouted
 #   eco_setup.tcl       setup at the slow corner, by like-footprint swaps
 #   eco_hold.tcl        hold at the fast corner, by slower threshold twins
-#   eco_shift_plan.tcl  the shift mode's hold misses at the fast corner,
-#                       written as a plan for the step after it
-#   eco_insert.tcl      routed delay cells where no swap mended hold, in
-#                       the functional mode and from the shift plan
+#   eco_hold_plan.tcl   the hold paths still under the threshold at the
+#                       fast corner, in the functional mode and in the
+#                       shift mode, written as plans (the functional
+#                       session extracts 6_1_swap.spef for the rest)
+#   eco_setup_slack.tcl the slow corner's setup slack at the plans' pins
+#   eco_insert.tcl      routed delay cells on those paths, at the pin with
+#                       the most setup slack at the slow corner
 # Setup comes before hold, so that no swap for setup speeds up a hold path
 # once hold is mended. The last session reports the result.
 source flow/common.tcl
 
-proc eco_step {script input output} {
+proc eco_step {script input output {mode ""}} {
   global level build_root
   exec env LEVEL=$level BUILD_ROOT=$build_root ECO_INPUT=$input ECO_OUTPUT=$output \
-    openroad -no_init -exit flow/$script >@ stdout 2>@ stderr
+    ECO_MODE=$mode openroad -no_init -exit flow/$script >@ stdout 2>@ stderr
 }
 eco_step eco_drc.tcl        6_route.odb  6_0_drc.odb
 eco_step eco_setup.tcl      6_0_drc.odb  6_1_setup.odb
 eco_step eco_hold.tcl       6_1_setup.odb 6_1_swap.odb
-eco_step eco_shift_plan.tcl 6_1_swap.odb 6_1_shift_plan.txt
+eco_step eco_hold_plan.tcl  6_1_swap.odb 6_1_func_plan.txt func
+eco_step eco_hold_plan.tcl  6_1_swap.odb 6_1_shift_plan.txt shift
+eco_step eco_setup_slack.tcl 6_1_swap.odb 6_1_setup_slack.txt
 eco_step eco_insert.tcl     6_1_swap.odb 6_1_eco.odb
 
 # ============================================================================

@@ -2,78 +2,105 @@
 # eco_insert.tcl  Hold ECO at the fast corner by routed delay cells
 # ============================================================================
 
-# Run by eco.tcl in a session of its own after eco_hold.tcl, with the fast
-# corner loaded alone and the parasitics extracted afresh: in the swap
-# session the timer had rebuilt its graph around every swapped cell, and a
-# first trial of this step there stopped on signal 11.
+# Run by eco.tcl in a session of its own after eco_hold.tcl and the plans,
+# with the fast corner loaded alone, on the swapped database's parasitics
+# (6_1_swap.spef, extracted in a session of its own): in the swap session
+# the timer had rebuilt its graph around every swapped cell, and a first
+# trial of this step there stopped on signal 11.
 source flow/common.tcl
 open_stage $::env(ECO_INPUT) $fast_corner
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_flow_constraints
 set_wire_estimates
-extract_in_session $build_dir/$::env(ECO_INPUT) $build_dir/6_1_insert_before.spef
-read_flow_constraints
+read_spef $build_dir/6_1_swap.spef
 report_worst_slack -min -digits 1
 set setup_floor [expr {0.5 * $core_period}]
 
-
-# A path that the swaps leave under the threshold of eco_paths.tcl, in the
-# functional mode or in the shift plan, takes delay cells at the
-# latest input pin of its path whose setup slack at this corner stays over
-# half a period, so that the delay lands on the hold path's own branch and
-# not on a setup path that shares the endpoint: pass-8's round controller
-# command register missed hold by up to 28.0 ps on its path from the
-# divider, with 65 ps of setup at SS on its D pin. Each cell is counted at
-# 30 ps (HB4xp67 RVT gives 34 ps at FF into one input), to the flow's hold
+# Every path that the swaps leave under the threshold of eco_paths.tcl,
+# from the functional plan and the shift plan of eco_hold_plan.tcl (each
+# endpoint's paths from each launching clock, not only its worst), takes
+# delay cells at one input pin of its path. A pin qualifies when its setup
+# slack at this corner stays over half a period, so that the delay lands
+# on the hold path's own branch and not on a setup path that shares the
+# endpoint (pass-8's round controller command register missed hold by up
+# to 28.0 ps on its path from the divider, with 65 ps of setup at SS on its
+# D pin), and when its setup slack at the slow corner (eco_setup_slack.tcl)
+# covers the cells at 60 ps each with 20 ps to spare. Of the qualifying
+# pins the one with the most slow-corner setup slack is taken: on pass-9's
+# lane the latest qualifying pin was the read buffer's data pin, with 201
+# ps at SS, and its 43 cells raised the lane view's setup arc at
+# sr_rsp_valid from 418 to 439 ps. Each cell is counted at 30 ps at this
+# corner (HB4xp67 RVT gives 34 ps at FF into one input), to the flow's hold
 # margin. The new cells are placed with every other cell locked, the
 # changed nets' wires are destroyed, and those nets are routed again on
 # incremental global routes, with the rest of the routing kept.
 set delay_cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_R] 0]
 set cell_delay 30.0
-# Every failing path of an endpoint is taken, from each launching clock,
-# not only its worst (eco_paths.tcl): on pass-8's top the register port's
-# path into the command register missed by 22.4 ps behind the divider's
-# path into the same pin, and was left once the divider's branch had its
-# cells.
+set cell_delay_slow 60.0
+set slow_spare 20.0
 source flow/eco_paths.tcl
-set expanded [failing_hold_paths $eco_hold_threshold 20]
-set functional_paths [llength $expanded]
-# The shift mode's failing paths, from eco_shift_plan.tcl, join them; their
-# pins are chosen by the same functional setup floor, since the cells serve
-# both modes
-set channel [open $build_dir/6_1_shift_plan.txt]
-set shift_paths 0
+
+proc read_plan {file} {
+  set lines {}
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    if {[string trim $line] eq ""} continue
+    if {[llength $line] != 3 || ![string is double -strict [lindex $line 0]]} {
+      utl::error FLW 99 "$file: line not understood: $line"
+    }
+    lappend lines $line
+  }
+  close $channel
+  return $lines
+}
+set functional [read_plan $build_dir/6_1_func_plan.txt]
+set shift [read_plan $build_dir/6_1_shift_plan.txt]
+set expanded [concat $functional $shift]
+utl::info FLW 100 "[llength $functional] functional and [llength $shift] shift hold paths under $eco_hold_threshold ps"
+
+set slow_slack {}
+set channel [open $build_dir/6_1_setup_slack.txt]
 foreach line [split [read $channel] "\n"] {
   if {[string trim $line] eq ""} continue
-  if {[llength $line] != 3 || ![string is double -strict [lindex $line 0]]} {
-    utl::error FLW 99 "6_1_shift_plan.txt: line not understood: $line"
+  lassign $line name slack
+  if {[llength $line] != 2 || ($slack ne "none" && ![string is double -strict $slack])} {
+    utl::error FLW 108 "6_1_setup_slack.txt: line not understood: $line"
   }
-  lappend expanded $line
-  incr shift_paths
+  dict set slow_slack $name $slack
 }
 close $channel
-utl::info FLW 100 "$functional_paths functional and $shift_paths shift hold paths under $eco_hold_threshold ps"
+
 set plan {}
 foreach item $expanded {
   lassign $item slack endpoint names
+  set count [expr {int(ceil(($hold_margin - $slack) / $cell_delay))}]
   set target ""
+  set best ""
   foreach name $names {
     set pin [get_pins -quiet $name]
     if {$pin eq "" || [get_property $pin direction] ne "input" || [get_property $pin is_clock]} continue
     # A cell kept from change (the port buffers) keeps its input net too
     if {[[[sta::sta_to_db_pin $pin] getInst] isDoNotTouch]} continue
     set setup [get_property $pin slack_max]
-    if {$setup ne "" && $setup >= $setup_floor} {
+    if {$setup eq "" || $setup < $setup_floor} continue
+    if {![dict exists $slow_slack $name]} {
+      utl::error FLW 109 "$name: not in 6_1_setup_slack.txt"
+    }
+    set slow [dict get $slow_slack $name]
+    if {$slow eq "none"} {
+      set slow 1e30
+    }
+    if {$slow < $count * $cell_delay_slow + $slow_spare} continue
+    if {$best eq "" || $slow > $best} {
+      set best $slow
       set target $name
-      break
     }
   }
   if {$target eq ""} {
-    utl::warn FLW 94 "$endpoint: no pin of its hold path keeps the setup slack for a delay cell"
+    utl::warn FLW 94 "$endpoint: no pin of its hold path keeps the setup slack at both corners for $count delay cells"
     continue
   }
-  set count [expr {int(ceil(($hold_margin - $slack) / $cell_delay))}]
   if {![dict exists $plan $target] || [dict get $plan $target] < $count} {
     dict set plan $target $count
   }

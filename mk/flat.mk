@@ -144,9 +144,11 @@ crossing-report-test:
 
 # The top is timed once with the lane's view and once flat, with the same
 # plain constraints, and the slacks at every lane's divided-clock pins are
-# compared. The view's arcs are scalar in the slew at the pin and take an
-# ideal edge at the clk_core pin, as write_timing_model's own arcs do, and
-# these account for up to 27 ps either way on the routed top of pass-3. An
+# compared. The view's checks at the divided-clock inputs are tables over
+# the slew at the pin (5 to 160 ps), measured by lane_divided_arcs.tcl, and
+# take an ideal edge at the clk_core pin, as write_timing_model's own arcs
+# do; scalar checks, measured at one slew, were up to 36.0 ps off on
+# pass-8's routed top, where delay cells drive the wd*_flop_dirty pins. An
 # output's view has one clock-to-output table for both checks, so its hold
 # slack may read higher by the lane's spread of clock-to-output (30 ps). The
 # reset pins take the top's slowest slews (41 ps).

@@ -905,7 +905,7 @@ foreach pass {clocks paths} {
   }
   foreach instance $lane_instances {
     step "lane constraints, $pass, $instance"
-    run_sdc [sdc_context {set clock_tree_built 1; set port_drivers 0} [list lane_command $instance]] $lane_sdc
+    run_sdc [sdc_context {set clock_tree_built 1; set port_drivers 0; set top_port_allowance 0} [list lane_command $instance]] $lane_sdc
   }
 }
 

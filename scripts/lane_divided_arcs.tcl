@@ -69,23 +69,50 @@ proc input_margins {port expected} {
   return $margins
 }
 
+# The checks are measured at each input slew of the table below and
+# written as tables over the constrained pin's transition: a scalar check,
+# measured at one slew, was up to 36.5 ps off at wd_flop_dirty[64] once the
+# top drove these pins through delay cells with slower edges (pass-8's
+# check-lane-views). The slews span the top's port buffers and delay cells.
+set input_slews {5 20 40 80 160}
 set channel [open $divided_arcs_file w]
 puts $channel "# Lane pins on divided clocks, referred to clk_core, in ps and fF ($corner)"
+puts $channel "input_index $input_slews"
 
 foreach port $divided_inputs {
   set name [get_full_name $port]
-  set margins [input_margins $port $divided_clocks]
-  lassign $margins setup_rise setup_fall hold_rise hold_fall
-  if {[join $margins ""] eq ""} {
+  set table {}
+  set reaches 0
+  foreach slew $input_slews {
+    set_input_transition $slew $port
+    set margins [input_margins $port $divided_clocks]
+    if {[join $margins ""] ne ""} {
+      set reaches 1
+    }
+    foreach kind {setup_rise setup_fall hold_rise hold_fall} margin $margins {
+      dict lappend table $kind $margin
+    }
+  }
+  set_input_transition 0 $port
+  if {!$reaches} {
     puts $channel "# $name reaches no register"
     continue
   }
-  if {$setup_rise eq "" || $setup_fall eq ""} {
-    error "$name has no setup check for a rise and a fall"
+  foreach kind {setup_rise setup_fall} {
+    if {[lsearch -exact [dict get $table $kind] ""] >= 0} {
+      error "$name has no $kind check at every input slew"
+    }
   }
-  puts $channel [format "setup %s %.5f %.5f" $name $setup_rise $setup_fall]
-  if {$hold_rise ne "" && $hold_fall ne ""} {
-    puts $channel [format "hold %s %.5f %.5f" $name $hold_rise $hold_fall]
+  set kinds {setup_rise setup_fall}
+  if {[lsearch -exact [concat [dict get $table hold_rise] [dict get $table hold_fall]] ""] < 0} {
+    lappend kinds hold_rise hold_fall
+  }
+  foreach kind $kinds {
+    set values {}
+    foreach value [dict get $table $kind] {
+      lappend values [format %.5f $value]
+    }
+    puts $channel "$kind $name $values"
   }
 }
 

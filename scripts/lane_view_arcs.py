@@ -14,8 +14,12 @@ def fail(message):
     sys.exit(f"lane_view_arcs: {message}")
 
 
+CHECK_KINDS = ("setup_rise", "setup_fall", "hold_rise", "hold_fall")
+
+
 def read_arcs(path):
     index = None
+    input_index = None
     checks = {}
     outputs = {}
     with open(path) as channel:
@@ -26,8 +30,16 @@ def read_arcs(path):
             kind = words[0]
             if kind == "index_1":
                 index = [float(word) for word in words[1:]]
-            elif kind in ("setup", "hold") and len(words) == 4:
-                checks.setdefault(words[1], {})[kind] = (float(words[2]), float(words[3]))
+            elif kind == "input_index":
+                input_index = [float(word) for word in words[1:]]
+            elif kind in CHECK_KINDS and len(words) > 2:
+                if input_index is None:
+                    fail(f"{path} line {number}: a check before input_index")
+                values = [float(word) for word in words[2:]]
+                if len(values) != len(input_index):
+                    fail(f"{path} line {number}: {len(values)} values for {len(input_index)} input slews")
+                check, rf = kind.split("_")
+                checks.setdefault(words[1], {}).setdefault(check, {})[rf] = values
             elif kind == "output" and len(words) > 4 and words[2] in ("rise", "fall") \
                     and words[3] in ("delay", "transition"):
                 table = outputs.setdefault(words[1], {})
@@ -45,32 +57,37 @@ def read_arcs(path):
     for pin, kinds in checks.items():
         if pin in outputs:
             fail(f"{path}: {pin} has both checks and output tables")
-    return index, checks, outputs
+        if "setup" not in kinds:
+            fail(f"{path}: {pin} has no setup check")
+        for check, edges in kinds.items():
+            if set(edges) != {"rise", "fall"}:
+                fail(f"{path}: {pin} {check} lacks a rise or a fall table")
+    return index, input_index, checks, outputs
 
 
 def numbers(values):
     return ", ".join(f"{value:.5f}" for value in values)
 
 
-def check_groups(pin, kinds):
+def check_groups(pin, kinds, input_index):
     lines = []
     for kind in ("hold", "setup"):
         if kind not in kinds:
             continue
-        rise, fall = kinds[kind]
         lines += [
             "      timing() {",
             '        related_pin : "clk_core";',
             f"        timing_type : {kind}_rising;",
             f'        when : "{MODE_CONDITIONS["clk_core"]}";',
-            "        rise_constraint(scalar) {",
-            f'          values("{rise:.5f}");',
-            "        }",
-            "        fall_constraint(scalar) {",
-            f'          values("{fall:.5f}");',
-            "        }",
-            "      }",
         ]
+        for rf in ("rise", "fall"):
+            lines += [
+                f"        {rf}_constraint(divided_slew) {{",
+                f'          index_1("{numbers(input_index)}");',
+                f'          values("{numbers(kinds[kind][rf])}");',
+                "        }",
+            ]
+        lines.append("      }")
     return lines
 
 
@@ -100,7 +117,7 @@ def main():
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    index, checks, outputs = read_arcs(arguments.arcs)
+    index, input_index, checks, outputs = read_arcs(arguments.arcs)
     wanted = set(checks) | set(outputs)
     with open(arguments.model) as channel:
         lines = channel.read().split("\n")
@@ -113,13 +130,22 @@ def main():
     conditions = {name: 0 for name in MODE_CONDITIONS}
     template_written = False
     for line in lines:
-        if not template_written and re.match(r"^  (lu_table_template|type|cell) ?\(", line) and outputs:
-            result += [
-                "  lu_table_template(divided_load) {",
-                "    variable_1 : total_output_net_capacitance;",
-                f'    index_1("{numbers(index)}");',
-                "  }",
-            ]
+        if not template_written and re.match(r"^  (lu_table_template|type|cell) ?\(", line) \
+                and (outputs or checks):
+            if outputs:
+                result += [
+                    "  lu_table_template(divided_load) {",
+                    "    variable_1 : total_output_net_capacitance;",
+                    f'    index_1("{numbers(index)}");',
+                    "  }",
+                ]
+            if checks:
+                result += [
+                    "  lu_table_template(divided_slew) {",
+                    "    variable_1 : constrained_pin_transition;",
+                    f'    index_1("{numbers(input_index)}");',
+                    "  }",
+                ]
             template_written = True
         match = re.match(r'^    pin\("([^"]+)"\) \{$', line)
         if match:
@@ -141,7 +167,7 @@ def main():
                 if "clk_core" in pin_related:
                     fail(f"{arguments.model}: {pin} already has a clk_core arc, so it is no divided-clock pin")
                 if pin in checks:
-                    result += check_groups(pin, checks[pin])
+                    result += check_groups(pin, checks[pin], input_index)
                 else:
                     result += output_group(pin, outputs[pin], index)
                 found.add(pin)
