@@ -33,8 +33,9 @@ is open. Each open item is listed in `signoff/pending` with its cause
 (`runs/pass-8.rst`, `runs/pass-9.rst`). Changes for the next pass (delay
 cells chosen by the slow corner's setup as well, an allowance for the
 top's port buffer at the lane's state-read inputs, and lane views whose
-divided-pin checks are tables over the edge) are on the branch
-`next-pass`, not yet built. The RTL is frozen at commit c6ea8c0, with two
+divided-pin checks are tables over the edge) are on `main` from commit
+0bdaeda (rewritten there, since the branch that first held them was lost
+with its machine) and are being built as pass-10. The RTL is frozen at commit c6ea8c0, with two
 changes after the freeze (commit 6dda098 for the top's long paths, and
 commit 419b83a, which makes the two clock cells that the RTL
 instantiates SLVT; specification section 10.2.1).
@@ -116,7 +117,7 @@ What is open is listed in `signoff/pending` and in `runs/pass-8.rst`
 - Flat timing (pass-8, 9 of 116 rows miss): setup at SS into six lanes'
   `clk_half` registers, worst -42.4 ps from `scan_in` (whose functional
   setup pass-9 cuts, as `scan_out`'s) and -14.8 ps from `sr*_rsp_valid`
-  (pass-9 gives it a fast port buffer; the branch `next-pass` gives the
+  (pass-9 gives it a fast port buffer; commit 0bdaeda gives the
   lane's pin an allowance for it); the top's crossing hold at FF
   (-22.4 ps).
 - Insertion delay. On flat timing of the routed pass-8 layout 14 of the
@@ -126,7 +127,8 @@ What is open is listed in `signoff/pending` and in `runs/pass-8.rst`
 - The lane views at the `wd*_flop_dirty` pins differ from flat timing by
   up to 36.0 ps (30 allowed), since the port delay cells drive them with
   slower edges than the view assumes. Views whose divided-pin checks are
-  tables over the edge (branch `next-pass`) pass the comparison at SS and
+  tables over the edge (first written on a branch, now commit 0bdaeda)
+  pass the comparison at SS and
   FF, inputs within -10.3 to +11.6 ps, on pass-8's routed top.
 - The top's `clk_core` tree spread is 88.6 ps against 80 on placement
   parasitics (`check_clock_tree`).
