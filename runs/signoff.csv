@@ -3,19 +3,19 @@ snap_lane,bench_journal_cycles_per_8_segments,18
 snap_lane,bench_stall_percent,8.46
 snap_lane,bench_workload_end_ns,34827
 snap_lane,bench_workload_start_ns,4082.4
-snap_lane,cell_area_um2,2990.23
+snap_lane,cell_area_um2,2992.34
 snap_lane,core_area_um2,5152.57
 snap_lane,die_area_um2,5487.33
 snap_lane,excepted_endpoints,28
 snap_lane,exceptions,15
-snap_lane,hold_slack_ns,0.003093
+snap_lane,hold_slack_ns,0.004074
 snap_lane,max_delays_ns,10.8333
 snap_lane,period_ns,0.8333
-snap_lane,power_mw,10.1732
-snap_lane,setup_slack_ns,0.012519
+snap_lane,power_mw,10.2519
+snap_lane,setup_slack_ns,0.004556
 snap_lane,synth_cells,16481
 snap_lane,timed_endpoints,14322
-snap_lane,wire_length_um,138123
+snap_lane,wire_length_um,139525
 snap_top,bench_journal_cycles_per_8_segments,18
 snap_top,bench_stall_percent,8.46
 snap_top,bench_workload_end_ns,34827
