@@ -87,7 +87,8 @@ rebuilt, levels, faults, record):
    SIGNOFF PASS snap_lane: 27 passed
 
 Setup +4.6 ps and hold +4.1 ps (pass-9: +12.5 and +3.1 ps); IR drop
-0.39% VDD (2.76 mV), 0.23% VSS; mutants 86.7% by the lane's own bench.
+0.39% VDD (2.76 mV), 0.23% VSS; mutants 28 of 30 (93.3%), 86.7% by the
+bench that binds at a release (the same figures as pass-6).
 
 ``make checks-lane DATABASE=build/snap_lane/6_final.odb`` passed
 utilization (58.1%; sign-off's figure 58.7%), outline (52.38 x 104.76 um)
