@@ -249,6 +249,12 @@ partition's abstract. The abstract refers the lane's checks to its
 the lane's divided clocks. Its timing view carries arcs at those pins
 referred to ``clk_core`` with the divided clock's insertion included, every
 arc conditioned on ``test_mode``, so one view a corner serves both modes.
+The setup and hold checks at the divided-clock inputs are tables over the
+pin's transition (5 to 160 ps), since the top drives some of them through
+delay cells with slow edges. The lane's own constraints keep 60 ps of its
+state-read response budget (890 ps against the interface's 830 ps) for
+the top's port buffer in front of the lane pin; a top that drives those
+pins otherwise must keep its own delay to the lane pin within 60 ps.
 The top's constraints carry a multicycle of 4 or 2 on those ports against
 ``clk_core`` for the divided capture edge, each with its reason and a
 bench assertion. The flat timing of all
