@@ -7,8 +7,11 @@
 # twin (SLVT to LVT, LVT to RVT), which keeps every pin, edge and wire, from
 # the endpoint back to the launching register, until the path meets hold.
 # A cell is swapped only where every path through it keeps setup slack of
-# at least half a period at this corner, so the slow corner keeps its
-# setup; sign-off judges both.
+# at least half a period at this corner. That floor does not keep the slow
+# corner's setup: on pass-10's top a swap of an AO221 before the round
+# controller's read_value registers left setup at SS at -12.2 ps, so each
+# swap is written to 6_1_hold_swaps.txt and eco_hold_revert.tcl takes back
+# those on failing setup paths at SS.
 source flow/common.tcl
 open_stage $::env(ECO_INPUT) $fast_corner
 set block [ord::get_db_block]
@@ -51,6 +54,8 @@ set setup_floor [expr {0.5 * $core_period}]
 set slower {SL L L R}
 set eco_rounds 6
 set swapped 0
+# Each swapped cell's master before this step, for eco_hold_revert.tcl
+set original {}
 
 # Each round expands its failing paths into pin names before the first
 # swap: replace_cell rebuilds the timing graph around the cell, and a path
@@ -85,6 +90,10 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
       if {$setup eq "" || $setup < $setup_floor} continue
       set twin [get_lib_cells -quiet */${stem}[dict get $slower $flavour]]
       if {![llength $twin]} continue
+      set instance [get_full_name $cell]
+      if {![dict exists $original $instance]} {
+        dict set original $instance $master
+      }
       replace_cell $cell [lindex $twin 0]
       incr moves
       break
@@ -98,5 +107,10 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
 }
 utl::info FLW 42 "$swapped cells swapped for slower twins"
 report_worst_slack -min -digits 1
+set channel [open $build_dir/6_1_hold_swaps.txt w]
+dict for {instance master} $original {
+  puts $channel [list $instance $master [get_property [get_cells $instance] ref_name]]
+}
+close $channel
 
 save_stage $::env(ECO_OUTPUT)
