@@ -87,6 +87,8 @@ set reasons {
     "Asynchronous reset pins: one core period from the block pin to the top's first synchronizer stages, with no hold relation to an unrelated edge."
   top_scan_out
     "scan_out carries data only in shift mode, and the lockup latch at the end of each chain passes its bit on the falling edge of clk_core. Setup to the block's scan_out ports is cut and hold stays."
+  top_scan_in
+    "scan_in carries data only in shift mode: each scan_in port runs through its port buffer into one lane's scan_in pin, whose register takes the bit on its scan input only with scan_en high. Setup from the block's scan_in ports is cut in the functional mode and hold stays."
   top_divider_load
     "In shift mode the tester holds div_sync low, so the top's load stage is static and its path into the divider carries no transition. Bounded by one core period, with no hold check, between the two register groups only."
   top_divider_scan
@@ -375,7 +377,7 @@ set pending_cases     {}
 set lane_pin_clocks   {}
 
 # The written reason of an exception follows from what it names: reset
-# pins, scan_out pins, the divider's load stage or the divider's paths into
+# pins, scan_out pins, the block's scan_in ports, the divider's load stage or the divider's paths into
 # scan flops in shift mode. Any other exception stops
 # the run until a reason is written here.
 proc exception_kind {arguments} {
@@ -389,6 +391,9 @@ proc exception_kind {arguments} {
   }
   if {[lsearch -regexp [dict get $names -to] {(^|/)scan_out\[\d+\]$}] >= 0} {
     return scan_out
+  }
+  if {[lsearch -regexp [dict get $names -from] {^scan_in\[\d+\]$}] >= 0} {
+    return scan_in
   }
   if {[lsearch -regexp [dict get $names -from] {(^|/)divider_load_q_reg$}] >= 0} {
     return divider_load
