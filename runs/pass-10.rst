@@ -96,3 +96,42 @@ and threshold share (20.7% SLVT); its clock-tree check read ``clk_core``
 sinks to 304.8 ps, ``clk_qtr`` sinks to 318.8 ps, crossing spreads 6.4
 to 22.4 ps, and the divided roots at 179.2 and 209.1 ps against 120
 (pass-9: 179.7 and 209.0), which stay pending.
+
+4 Top
+=====
+
+4.1 Flow figures
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - WNS at SS (ps)
+     - pass-9
+   * - placement with scan
+     - 45,493
+     - +6.3
+     - -9.9 (45,478 cells)
+   * - clock tree, SS repair
+     - 48,756
+     - +2.1
+     - +1.8 (48,426)
+   * - hold repair at TT, then FF
+     - 53,013 (+1,957, +2,300)
+     - met
+     - 52,535 (+1,900, +2,209)
+   * - global route, repair and slew buffers
+     - 55,768
+     - -32.2, 610 endpoints
+     - -34.9, 469 endpoints (54,988)
+
+Global routing took 33 minutes in its first run (pass-9: about 18 for
+the whole stage): it needed 50 extra iterations to clear its overflow and
+gave up the clock rule of ``half_clock`` and ``clknet_0_half_clock`` to
+do so (GRT-0273); its timing before repair read -419.9 ps on 254
+endpoints, and -48.8 ps after repair. Its final congestion is 13% in all
+(M2 16%, M3 17%), with no overflow. Detailed routing ended with no
+violation after 16 iterations in 63 minutes at 12 threads (pass-9: 61
+iterations, one violation left).
