@@ -135,3 +135,116 @@ endpoints, and -48.8 ps after repair. Its final congestion is 13% in all
 (M2 16%, M3 17%), with no overflow. Detailed routing ended with no
 violation after 16 iterations in 63 minutes at 12 threads (pass-9: 61
 iterations, one violation left).
+
+4.2 ECO
+-------
+
+The route left no violation, so the ECO's first step rerouted nothing.
+The setup step read -83.9 ps at SS (425 endpoints) and swapped 607 cells
+to SLVT (506, 98 and 3 for slew), after which 48 endpoints still failed
+with no cell left to swap. The hold step swapped 35 cells for slower
+twins at FF (30 instances). A first run of the ECO then read -12.2 ps at
+SS at the round controller's ``read_value`` registers, from
+``u_register_port.read_select_q[2]_reg``: the hold step had taken
+``_54632_`` (AO221x1) from SLVT to RVT, with half a period of setup at FF
+on its paths but not at SS. That run was stopped, and a step that takes
+back such swaps (``flow/eco_hold_revert.tcl``, commit ``d52db7b``) was
+added before the hold plans; the ECO ran again from the routed database.
+It took back 4 of the 30 swaps (``_54632_``, ``_54545_``, ``_54549_``,
+``_43564_``, all AO221x1 back to SLVT). The hold plans then held 20
+functional and 49 shift paths under 3 ps at FF; 57 delay cells went to
+53 pins (gate inputs and the output port buffers of the shift paths),
+chosen by setup at SS; their routing met no DRT-1231 and ended with no
+violation.
+
+The final top holds 55,825 cells, 10.4% SLVT. The ECO's closing report
+reads setup -16.2 ps at SS on 48 endpoints and hold +18.0 ps at SS; all
+48 are ``u_journal_port.out_data_q[*]`` from the input ``jn_ready``:
+
+.. code-block:: text
+
+   jn_ready (in)          39.8  1015.9   port net of 10.1 fF to wire2331, 64 um north of the pin
+   wire2331 ... _61521_  289.7  1305.6   13 SLVT stages to the journal port's 256 registers
+   capture clock          1332.4        499 ps of latency, 57 ps before the mean arrival
+                                        (556 ps) that the 420 ps port budget counts from
+   slack                 -16.4
+
+The pin lies at the die's south-east corner (607.8, 0) and the journal
+port's ready logic at x = 530 um; the path's cells are all SLVT, so no
+like-footprint swap is left. The miss comes from the layout of this pass
+(pass-8's top met setup with the same constraints): the port net of
+64 um behind the port's modelled BUFx2 driver, and the journal port's
+registers early on the tree.
+
+The lane's ECO was run by the scripts before ``eco_hold_revert.tcl``; its
+hold step swapped no cell, so the new step has nothing to take back
+there, and the lane's stages were held (``make -o
+build/snap_lane/6_1_eco.odb``) while the top's ECO ran again.
+
+4.3 Top checks and scan
+-----------------------
+
+``make checks-top DATABASE=build/snap_top/6_final.odb`` passed
+utilization, outline, threshold share (10.4% SLVT) and the four-state
+simulation; its clock-tree check missed both items (placement
+parasitics, SS): the ``clk_core`` sinks reach 598.8 ps at the journal
+memory ``u_journal_buffer.u_journal1.u_macro`` (595; pass-8: 587.9 ps),
+and the core tree's spread is 104.6 ps, from a bitmap merge register at
+494.2 ps to that memory (80; pass-8: 88.6 ps). The row stays pending.
+The top's scan shift simulation on this pass's placement (``make
+scan-sim-top``) shifts all 8 chains correctly over 5,070 cycles, and the
+lane's on its final layout (``make scan-sim-lane
+SCAN_LANE_DB=build/snap_lane/6_final.odb``) all 8 chains over 557.
+
+5 Flat timing, insertion, lane views and crossings
+==================================================
+
+The flat runs stopped at first on the top's ``scan_in`` setup cut of
+pass-9, for which flat timing had no written reason; the reason was
+added (commit ``3280a6d``) and the runs repeated. ``make flat`` on the
+final layouts with both levels' SPEF (stages held by ``make -o``): 3 of
+116 rows miss (pass-8: 9), all func setup at SS:
+
+.. code-block:: text
+
+   func  SS  group      clk_core                               -29.7
+   func  SS  interface  u_lane0  clk_core>u_lane1/clk_half     -29.7  skew 77.2 (met)
+   func  SS  interface  u_lane7  clk_core>u_lane7/clk_half     -21.4  skew 67.1 (met)
+
+The worst path runs from ``u_port0.sg_ready_q_reg`` through two long
+wires of the top (``wire11604`` 99.4 ps, ``wire11603`` 108.2 ps, BUFx6f
+LVT and BUFx16f RVT) into u_lane0's hold buffers at ``sg_ready``
+(``hold2988`` 66.8 ps) and on to ``u_sender.sg_data[150]_reg``; lane 7's
+is the same path from ``u_port7``. The top's own sign-off, which times
+the lane by its view, does not list these paths among its misses; the
+``sg_ready`` pins are on ``clk_core``, whose arcs are
+write_timing_model's own, and check-lane-views compares only the
+divided-clock pins. The top's group also holds the ``jn_ready`` paths of
+section 4.2 at -17.0 ps. Func hold at FF now meets in every group and at
+the top's ``clk_half`` to ``clk_core`` crossing (pass-8: -22.4 ps); shift
+meets at SS and FF; every lane interface meets 100 ps of skew.
+
+``make insertion`` on the same layouts: lanes 0 to 3 reach 592.5 to
+594.2 ps and lanes 4 to 7 583.5 to 584.1 ps at their ``clk_core`` sinks
+(met; pass-8: lanes 4 to 7 over by up to 1.4 ps), divided sinks 609.7 ps
+at most (715, met), but the top's ``clk_core`` sinks miss: 258 of 12,496
+over 595 ps, the latest the journal memory ``u_journal0`` at 626.0 ps
+(pass-8: 14 over, 612.0 ps). The trunk reaches the lane pins at 288.5 to
+299.6 ps (250; pin spread 11.0 ps, within 20). The row stays pending.
+
+``make check-lane-views`` passes at SS and FF on this pass's layout with
+the tabled views: inputs within -12.2 to +13.5 ps of flat timing at SS
+and -6.8 to +6.8 ps at FF, outputs up to +20.6 ps (output hold allowed
+35 ps), resets within 0.2 ps (pass-8, scalar views: +36.0 ps, FAIL).
+
+The crossing report (``doc/crossing_report.rst``) was regenerated from
+this flat timing (``scripts/crossing_report.py --run pass-10 --commit
+3280a6d``): 50 rows, skew within target at all of them, setup missed at
+2 (the two lane interfaces above).
+
+6 Hand-off views
+================
+
+``make views VIEWS_RUN=pass-10`` wrote the hand-off of both levels from
+the final databases at commit ``c05504e`` (clean checkout) and read each
+view back; ``build/views/MANIFEST.csv`` lists 16 files.
