@@ -14,28 +14,21 @@ register port, with 21 SRAM macros.
 
 ![snap_lane after routing, pass-7](doc/images/snap_lane_route.png)
 
-The block is **not signed off**. In the ninth pass (run pass-9) both
-levels were built again from synthesis in an empty build folder. The lane
-is **SIGNOFF PASS** (27 checks, setup +12.5 ps, hold +3.1 ps; its stages
-up to global route repeat pass-7's byte for byte). The routed ECO was
-reworked: setup swaps first, then hold swaps, then routed delay cells on
-every hold path under 3 ps from each launching clock in both modes; tried
-on pass-8's routed top, it brought the sign-off command's slack check to
-pass in every mode and corner (setup +0.38 ps, hold +1.6 ps; `--only
-slack`, scratch copy), where pass-8's own ECO had left hold at FF at
--22.4 ps (func) and -0.9 ps (shift). Pass-9's top was routed, and its ECO
-was still routing the delay cells at the end of the session, after a stop
-on a pin without access point (DRT-1231), which the ECO now meets by
-clearing that net's wires and routing again (not yet seen through); its
-sign-off has not run. The top's last full sign-off is pass-8's: SIGNOFF
-OPEN, 28 checks pass, drc, lvs, routing and clocks among them, and slack
-is open. Each open item is listed in `signoff/pending` with its cause
-(`runs/pass-8.rst`, `runs/pass-9.rst`). Changes for the next pass (delay
-cells chosen by the slow corner's setup as well, an allowance for the
-top's port buffer at the lane's state-read inputs, and lane views whose
-divided-pin checks are tables over the edge) are on `main` from commit
-0bdaeda (rewritten there, since the branch that first held them was lost
-with its machine) and are being built as pass-10. The RTL is frozen at commit c6ea8c0, with two
+The block is **not signed off**. In the tenth pass (run pass-10) both
+levels were built again from synthesis in an empty build folder, with the
+routed ECO choosing its delay cells' pins by setup at SS, a 60 ps
+allowance for the top's port buffer at the lane's state-read inputs, and
+lane views whose divided-pin checks are tables over the input slew
+(commit 0bdaeda), and an ECO step that takes back hold swaps which cost
+setup at SS (commit d52db7b). The lane is **SIGNOFF PASS** (27 checks,
+setup +4.6 ps, hold +4.1 ps). The top's full sign-off (`signoff run
+signoff/snap_top.toml -j 8 --record`) ends SIGNOFF OPEN with slack open:
+hold meets in every mode and corner (+1.2 ps; pass-8: -22.4 ps at FF), and
+setup misses by 16.2 ps at SS on 48 registers of the journal port behind
+the input `jn_ready`. Flat timing misses 3 of 116 rows (func setup at
+SS; pass-8: 9); the lane views now agree with flat timing at SS and FF
+(`make check-lane-views` passes). Each open item is listed in
+`signoff/pending` with its cause (`runs/pass-10.rst`). The RTL is frozen at commit c6ea8c0, with two
 changes after the freeze (commit 6dda098 for the top's long paths, and
 commit 419b83a, which makes the two clock cells that the RTL
 instantiates SLVT; specification section 10.2.1).
@@ -47,21 +40,21 @@ far, and names the run that gave each (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core period | 833.3 ps | lane: sign-off setup +12.5 ps, hold +3.1 ps in every mode and corner (pass-9); top: setup met in every mode and corner (+0.4 ps in the flow), hold -22.4 ps at FF on 3 endpoints (func) and -0.9 ps at FF on 3 (shift) (missed, pass-8); pass-8's route with pass-9's ECO: slack check passes, setup +0.38 ps, hold +1.6 ps (`--only slack`, trial) | pass-8, pass-9 |
+| clk_core period | 833.3 ps | lane: sign-off setup +4.6 ps, hold +4.1 ps in every mode and corner (pass-10); top: hold +1.2 ps in every mode and corner, setup -16.2 ps at SS on 48 journal-port registers from `jn_ready` (missed, pass-10) | pass-10 |
 | Placed timing within 5% of the period | WNS >= -42 ps | lane -18.0 ps (pass-4); top +11.3 ps at placement, +0.4 ps after the clock tree | pass-4, pass-7 |
 | Journal rate | at most 18 cycles per 8 segments | 18.0 | sign-off bench, pass-6 |
-| Placed cells, whole block | about 193,000 | 207,293 routed (8 x 19,038 + 54,989), 7.4% over at READ_BUFFER_DEPTH = 2 | pass-8 |
-| SLVT share | at most 28% of cells | lane 20.4% (pass-9), top 10.0% (pass-8) | pass-8, pass-9 |
-| Lane utilization | 58% | 58.7% routed (58.0% by `check_utilization`) | pass-9 |
+| Placed cells, whole block | about 193,000 | 209,009 routed (8 x 19,148 + 55,825), 8.3% over at READ_BUFFER_DEPTH = 2 | pass-10 |
+| SLVT share | at most 28% of cells | lane 20.7%, top 10.4% | pass-10 |
+| Lane utilization | 58% | 58.7% routed (58.1% by `check_utilization`) | pass-10 |
 | Block aspect, lanes | 3:1, lanes 1:2 | 609.12 x 203.04 um; lane 52.38 x 104.76 um (2.0000:1) | pass-6 |
 | Channels | at most 10 um | at most 10.000 um (check_outline passes) | pass-6 |
-| Skew within a level | 80 ps | flat, func: top clk_half/clk_core 72.6 ps at FF (met; hold -22.4 ps at FF); top clk_core tree spread 88.6 ps on placement parasitics (check_clock_tree, missed) | pass-8 |
-| Skew across the hierarchy | 100 ps | flat: every lane interface meets 100 ps, setup and hold in func and shift at SS and FF | pass-8 |
-| Insertion delay | 595 / 715 ps | flat, SS: clk_core sinks to 588.2 to 596.4 ps in the lanes (lanes 4 to 7 over by up to 1.4 ps) and 612.0 ps in the top, 14 of its 12,496 sinks over (missed; pass-7: 620.1 ps, 296 over); divided sinks to 602.6 ps (met); trunk 291.8 to 298.6 ps routed | pass-8 |
+| Skew within a level | 80 ps | flat, func: every ratio crossing within 80 ps at SS and FF (crossing report); top clk_core tree spread 104.6 ps on placement parasitics (check_clock_tree, missed; pass-8: 88.6) | pass-10 |
+| Skew across the hierarchy | 100 ps | flat: every lane interface meets 100 ps in func and shift at SS and FF; setup at SS missed at the interfaces of u_lane0 (-29.7 ps) and u_lane7 (-21.4 ps), from `sg_ready` | pass-10 |
+| Insertion delay | 595 / 715 ps | flat, SS: every lane meets (clk_core sinks to 594.2 ps, divided sinks to 609.7 ps); the top misses, 258 of its 12,496 clk_core sinks over 595 ps, to 626.0 ps at a journal memory (pass-8: 14 over, 612.0 ps); trunk 288.5 to 299.6 ps routed | pass-10 |
 | Mutants, coverage | 85% / 90% | lane 28 of 30 (93.3%), 26 of 30 (86.7%) by the top bench alone; top 29 of 30 (96.7%); lines and branches 100% (lane), 99.8% and 99.5% (top) | pass-6 |
-| Lane power | none | 10.17 mW (workload, TT) | pass-9 |
-| Static IR drop | 1.0% lane, 2.0% top | lane 0.32% (2.23 mV, pass-9); top 1.90% VDD (13.3 mV), 1.85% VSS (met; pass-7: 2.012%, pass-3: 5.40%) | pass-8, pass-9 |
-| Sign-off | SIGNOFF PASS at both levels | lane: SIGNOFF PASS, 27 checks (pass-9); top: SIGNOFF OPEN, 28 checks pass and slack is open (hold at FF on 3 + 3 endpoints), drc, lvs, routing, clocks and IR drop among those passed (not signed off; pass-8); pass-9's top not yet judged | pass-8, pass-9 |
+| Lane power | none | 10.25 mW (workload, TT) | pass-10 |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.39% (2.76 mV); top 1.91% VDD (13.4 mV), 1.83% VSS (met) | pass-10 |
+| Sign-off | SIGNOFF PASS at both levels | lane: SIGNOFF PASS, 27 checks; top: SIGNOFF OPEN, slack open (setup at SS on 48 endpoints), the other checks passed (not signed off) | pass-10 |
 
 ## Status
 
@@ -83,14 +76,14 @@ What is built and checked:
   top, `clk_core` and `clk_test` reach the lanes over spines placed by
   script (`flow/clock_spine.tcl`).
 - Both levels built again, routed and streamed to GDS from the
-  repository (run pass-6): the lane signed off; the top routed with no
-  violation and judged in full by the sign-off command, with every miss
-  listed; flat timing of the eight lanes with the top on both levels'
+  repository (run pass-10, as in pass-6 before it): the lane signed off;
+  the top routed with no violation and judged in full by the sign-off
+  command, with every miss listed; flat timing of the eight lanes with the top on both levels'
   SPEF, the block's insertion from it, and the crossing report
   (`doc/crossing_report.rst`, generated by `make crossing-report`); the
   scan shift simulation of both levels on their final layouts.
-- The hand-off views of both levels (`make views VIEWS_RUN=pass-6`),
-  written from the routed databases of pass-6 and each read back by the
+- The hand-off views of both levels (`make views VIEWS_RUN=pass-10`),
+  written from the routed databases of pass-10 and each read back by the
   tool that consumes it: KLayout for the GDS, OpenROAD for the LEF, the
   Liberty views and the LVS netlists, sta for the netlists, SPEF and SDC
   (`doc/integration.rst`, section 8).
@@ -105,33 +98,28 @@ What is built and checked:
   check-lane-views-test`, `make crossing-report-test`, `make views-test`,
   `tests/cases/grid_unjoined_bank.tcl`).
 
-What is open is listed in `signoff/pending` and in `runs/pass-8.rst`
-(sections 4 to 7) and `runs/pass-9.rst`. In short:
+What is open is listed in `signoff/pending` and in `runs/pass-10.rst`
+(sections 4 to 7). In short:
 
-- Hold at the top (pass-8). At FF 3 endpoints miss by up to 22.4 ps in
-  the functional mode: the round controller's command register, whose
-  path from the register port (a `clk_half` to `clk_core` crossing) the
-  timer had not listed behind the divider's path; in shift mode 3 scan
-  paths between bitmap merges miss by 0.9 ps at FF. The reworked ECO
-  closed both on pass-8's route in a trial; pass-9's top is not judged.
-- Flat timing (pass-8, 9 of 116 rows miss): setup at SS into six lanes'
-  `clk_half` registers, worst -42.4 ps from `scan_in` (whose functional
-  setup pass-9 cuts, as `scan_out`'s) and -14.8 ps from `sr*_rsp_valid`
-  (pass-9 gives it a fast port buffer; commit 0bdaeda gives the
-  lane's pin an allowance for it); the top's crossing hold at FF
-  (-22.4 ps).
-- Insertion delay. On flat timing of the routed pass-8 layout 14 of the
-  top's sinks exceed 595 ps (612.0 ps at the header store; pass-7: 296 at
-  620.1 ps) and lanes 4 to 7 reach 595.7 to 596.4 ps; the trunk takes 292
-  to 299 ps against its 250 ps budget.
-- The lane views at the `wd*_flop_dirty` pins differ from flat timing by
-  up to 36.0 ps (30 allowed), since the port delay cells drive them with
-  slower edges than the view assumes. Views whose divided-pin checks are
-  tables over the edge (first written on a branch, now commit 0bdaeda)
-  pass the comparison at SS and
-  FF, inputs within -10.3 to +11.6 ps, on pass-8's routed top.
-- The top's `clk_core` tree spread is 88.6 ps against 80 on placement
-  parasitics (`check_clock_tree`).
+- Setup at the top (sign-off, pass-10): -16.2 ps at SS on 48 registers
+  of the journal port (`u_journal_port.out_data_q[*]`) from the input
+  `jn_ready`, whose pin at the south-east corner reaches its first buffer
+  over 64 um of wire, through 13 SLVT stages, into registers clocked
+  57 ps before the mean arrival that the port budget counts from; the
+  ECO has no like-footprint swap left there. Hold meets everywhere.
+- Flat timing (pass-10, 3 of 116 rows miss, all func setup at SS):
+  -29.7 ps from `u_port0.sg_ready_q_reg` over two long top wires into
+  u_lane0's hold buffers at `sg_ready` (-21.4 ps at u_lane7), a path
+  that the top's sign-off by the lane view does not list, and the
+  `jn_ready` paths (-17.0 ps).
+- Insertion delay (pass-10, flat, SS): every lane meets; 258 of the top's
+  12,496 `clk_core` sinks exceed 595 ps, to 626.0 ps at a journal memory;
+  the trunk takes 289 to 300 ps against its 250 ps budget.
+- The top's `clk_core` tree: sinks to 598.8 ps and spread 104.6 ps
+  against 595 and 80 on placement parasitics (`check_clock_tree`); the
+  lane's divided roots at 179.2 and 209.1 ps against 120.
+- The locked planned sizes are twice the specification's estimates
+  (`locked_cells_estimate`).
 
 ## Tools
 
@@ -150,7 +138,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, whose files are read in place.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants of both levels, the lane through global placement with its checks, the early sign-off of both levels, the floorplan, utilization, outline, SLVT and four-state checks and their failing cases |
 | `make gds-lane`, `make abstract-lane`, `make gds-top` | each level to its GDS; the lane's LEF and a timing view for each corner |
-| `make views VIEWS_RUN=pass-6` | the hand-off views of both levels in `build/views`: GDS, LEF, Liberty, netlists, SPEF and self-contained SDC, each read back by its tool, and `MANIFEST.csv` with their SHA-256, the commit and the run |
+| `make views VIEWS_RUN=pass-10` | the hand-off views of both levels in `build/views`: GDS, LEF, Liberty, netlists, SPEF and self-contained SDC, each read back by its tool, and `MANIFEST.csv` with their SHA-256, the commit and the run |
 | `make views-test` | the views' readback on an SDC that names a missing port, a truncated LEF and a missing file, each of which must fail |
 | `make signoff` | every level rebuilt and judged by the sign-off command, then the project's own checks |
 | `make checks-lane`, `make checks-top`, `make scan-sim`, `make flat` | the project's own checks on a given `DATABASE` |
