@@ -227,6 +227,26 @@ belong to routing. Cells follow the
      - 1 left by the router, rerouted by the ECO
      - 54,988 at global route
      - `pass-9 <pass-9.rst>`_
+   * - pass-10
+     - snap_lane
+     - detailed route, ECO with routed delay cells, GDS, views
+     - +4.6 (sign-off)
+     - 0.0
+     - +4.1 (sign-off)
+     - none left to the router
+     - 0
+     - 19,148
+     - `pass-10 <pass-10.rst>`_
+   * - pass-10
+     - snap_top
+     - detailed route, ECO with routed delay cells, GDS, views
+     - -16.2 (sign-off, 48 endpoints from jn_ready)
+     - -321.8 after the ECO (flow)
+     - +1.2 (sign-off)
+     - 0 after the first global route
+     - 0
+     - 55,825
+     - `pass-10 <pass-10.rst>`_
 
 2 Bench and sign-off runs
 =========================
@@ -438,3 +458,26 @@ table.
      - ``signoff run signoff/snap_lane.toml -j 3 --record`` (pass-9)
      - **SIGNOFF PASS**, 27 checks
      - setup +12.5 ps, hold +3.1 ps, power 10.17 mW, IR drop 0.32%
+   * - snap_lane
+     - ``signoff run signoff/snap_lane.toml -j 3 --record`` (pass-10)
+     - **SIGNOFF PASS**, 27 checks
+     - setup +4.6 ps, hold +4.1 ps, power 10.25 mW, IR drop 0.39%
+   * - snap_top
+     - ``signoff run signoff/snap_top.toml -j 6 --only slack`` (pass-10)
+     - PARTIAL; open slack
+     - setup -16.2 ps, hold +1.2 ps
+   * - both
+     - ``make flat``, ``make insertion``, ``make check-lane-views``,
+       ``make check-lane-views-test`` and ``scripts/crossing_report.py``
+       on the pass-10 layout
+     - 3 of 116 flat rows miss; insertion open (top group over 595 ps);
+       check-lane-views passes at SS and FF and fails on the wrong-arc
+       view, as it must; crossing report 2 of 50 rows missed (setup)
+     - top's sinks to 626.0 ps, lanes' to 594.2 ps; worst flat setup
+       -29.7 ps (sg_ready into u_lane0)
+   * - snap_top
+     - ``signoff run signoff/snap_top.toml -j 8 --record`` (pass-10)
+     - FAIL, 27 passed; failed exceptions (the scan_in setup cut matches
+       no path); open slack
+     - setup -16.2 ps, hold +1.2 ps; power 248.6 mW; IR drop 1.91% VDD,
+       1.83% VSS; drc, lvs, routing, clocks, electrical pass

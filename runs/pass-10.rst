@@ -248,3 +248,75 @@ this flat timing (``scripts/crossing_report.py --run pass-10 --commit
 ``make views VIEWS_RUN=pass-10`` wrote the hand-off of both levels from
 the final databases at commit ``c05504e`` (clean checkout) and read each
 view back; ``build/views/MANIFEST.csv`` lists 16 files.
+
+7 Full sign-off of the top
+==========================
+
+``signoff run signoff/snap_top.toml -j 8 --record`` on the final top
+(about 60 minutes) gave **SIGNOFF FAIL**: 27 checks passed (drc, lvs,
+routing, grid, ir, power, electrical, clocks, crossings, sdc,
+constrained, corners, parasitics, equiv, gatesim, bench, coverage,
+mutants and the rest), slack open on its pending row, and the exceptions
+check failed; not applicable: frozen, antenna, rebuilt, faults, record.
+
+.. code-block:: text
+
+   setup_slack_ns=-0.016243 hold_slack_ns=0.001238 power_mw=248.58
+   cell_area_um2=8943.5 wire_length_um=7.3864e+05 timed_endpoints=62592
+   FAIL  exceptions   fail paths: 1 of 29 exceptions match no path in any
+         mode: set_false_path at constraints/snap_top.func.sdc:194
+   SIGNOFF FAIL snap_top (not signed off): 27 passed; failed: exceptions;
+   open: slack
+
+The failed exception is the functional setup cut from ``scan_in[*]``
+that pass-9 added for flat timing's -42.4 ps (pass-8) from ``scan_in``
+into u_lane0's ``clk_half`` scan flops. The sign-off times each lane by
+its view, which has no functional arc at ``scan_in`` (the lane's own
+constraints hold ``scan_en`` at 0 there), so the cut matches nothing at
+the top; pass-9's top never reached sign-off, so this was not seen
+before. The path it cuts exists only in flat timing, which points at
+flat timing not holding the lanes' scan enables at 0 in the functional
+mode; that was not examined in this pass. The row ``snap_top:exceptions``
+now stands in ``signoff/pending`` with this cause; the full run above was
+made before it, so its verdict is FAIL and not OPEN.
+
+IR drop at the 48 feed points: 1.91% VDD (13.4 mV), 1.83% VSS (12.8 mV),
+within 2.0%. The slack-only run beforehand (``--only slack``, its own
+``--out``) gave the same slack figures. ``runs/signoff.csv`` was written
+by the ``--record`` runs of both levels.
+
+Pictures: ``make pictures-top PICTURE_RUN=pass-10`` wrote the placement
+by unit, clock trees, power grid and VDD IR map of this pass; its
+global-route congestion map (an OpenROAD GUI session on
+``5_2_grt.odb``) did not end within the 30 minutes given to it and was
+stopped, so ``doc/images/snap_top_route_congestion.png`` is still
+pass-8's.
+
+8 Next pass
+===========
+
+1. ``jn_ready`` (sign-off setup -16.2 ps): a strong port buffer placed at
+   the pin for this high-fan-out input, and the journal port's registers
+   brought to the tree's mean arrival, which is also the top's tree spread
+   (104.6 ps against 80) and insertion miss (journal memories to
+   626.0 ps).
+2. The ``scan_in`` cut: find why flat timing times ``scan_in`` into the
+   lanes' scan inputs in the functional mode, hold the scan enables there
+   as the lanes' own constraints do, and take the cut out of the top's
+   constraints.
+3. The ``sg_ready`` paths of flat timing (-29.7 ps): the top's two long
+   LVT and RVT wire buffers from ``u_port0``, and the lane's hold buffers
+   behind the pin; check-lane-views compares only the divided-clock pins,
+   so the clk_core pins' arcs from write_timing_model are not compared
+   with flat timing.
+4. The ECO step ``eco_hold_revert.tcl`` was seen on the top only; on the
+   lane its rerun gave a byte-identical ``6_1_eco.odb`` (a sub-make of
+   ``make check-lane-views-test`` that did not inherit the ``-o`` holds
+   reran the lane's ECO at 4 threads; the final stage's stamp did not
+   change).
+
+9 Continuous integration
+========================
+
+``.ci/run`` in a fresh clone of commit ``82c73f4`` (``env -i``, empty
+HOME, ``SIGNOFF_JOBS=4``) passed (rc 0) in about 28 minutes.

@@ -22,10 +22,14 @@ lane views whose divided-pin checks are tables over the input slew
 (commit 0bdaeda), and an ECO step that takes back hold swaps which cost
 setup at SS (commit d52db7b). The lane is **SIGNOFF PASS** (27 checks,
 setup +4.6 ps, hold +4.1 ps). The top's full sign-off (`signoff run
-signoff/snap_top.toml -j 8 --record`) ends SIGNOFF OPEN with slack open:
-hold meets in every mode and corner (+1.2 ps; pass-8: -22.4 ps at FF), and
-setup misses by 16.2 ps at SS on 48 registers of the journal port behind
-the input `jn_ready`. Flat timing misses 3 of 116 rows (func setup at
+signoff/snap_top.toml -j 8 --record`) ends **SIGNOFF FAIL**: 27 checks
+pass (drc, lvs, routing, IR drop, clocks and the function checks among
+them), slack is open, and the exceptions check fails on the functional
+setup cut from `scan_in` that pass-9 added, which matches no path in the
+top's timing by the lane views (now a pending row). Hold meets in every
+mode and corner (+1.2 ps; pass-8: -22.4 ps at FF), and setup misses by
+16.2 ps at SS on 48 registers of the journal port behind the input
+`jn_ready`. Flat timing misses 3 of 116 rows (func setup at
 SS; pass-8: 9); the lane views now agree with flat timing at SS and FF
 (`make check-lane-views` passes). Each open item is listed in
 `signoff/pending` with its cause (`runs/pass-10.rst`). The RTL is frozen at commit c6ea8c0, with two
@@ -54,7 +58,7 @@ far, and names the run that gave each (records in `runs/`).
 | Mutants, coverage | 85% / 90% | lane 28 of 30 (93.3%), 26 of 30 (86.7%) by the top bench alone; top 29 of 30 (96.7%); lines and branches 100% (lane), 99.8% and 99.5% (top) | pass-6 |
 | Lane power | none | 10.25 mW (workload, TT) | pass-10 |
 | Static IR drop | 1.0% lane, 2.0% top | lane 0.39% (2.76 mV); top 1.91% VDD (13.4 mV), 1.83% VSS (met) | pass-10 |
-| Sign-off | SIGNOFF PASS at both levels | lane: SIGNOFF PASS, 27 checks; top: SIGNOFF OPEN, slack open (setup at SS on 48 endpoints), the other checks passed (not signed off) | pass-10 |
+| Sign-off | SIGNOFF PASS at both levels | lane: SIGNOFF PASS, 27 checks; top: SIGNOFF FAIL, 27 checks pass, slack open (setup at SS on 48 endpoints) and exceptions failed (the `scan_in` setup cut matches no path; pending since) (not signed off) | pass-10 |
 
 ## Status
 
@@ -118,6 +122,9 @@ What is open is listed in `signoff/pending` and in `runs/pass-10.rst`
 - The top's `clk_core` tree: sinks to 598.8 ps and spread 104.6 ps
   against 595 and 80 on placement parasitics (`check_clock_tree`); the
   lane's divided roots at 179.2 and 209.1 ps against 120.
+- The top's functional setup cut from `scan_in` matches no path in the
+  sign-off's timing by the lane views (exceptions check, pass-10); it
+  stands for a path that only flat timing times.
 - The locked planned sizes are twice the specification's estimates
   (`locked_cells_estimate`).
 
