@@ -319,4 +319,16 @@ pass-8's.
 ========================
 
 ``.ci/run`` in a fresh clone of commit ``82c73f4`` (``env -i``, empty
-HOME, ``SIGNOFF_JOBS=4``) passed (rc 0) in about 28 minutes.
+HOME, ``SIGNOFF_JOBS=4``) passed (rc 0) in about 28 minutes, and again in
+a fresh clone of commit ``0ac697d`` (the same, without ``PYTHON_EXE`` in
+the environment), rc 0. The commits after it change records, pictures and
+``signoff/pending`` only; the new row ``snap_top:exceptions`` does not
+count in CI's early run of the top, whose exceptions check passes there
+since no lane view exists yet.
+
+An early run of the top on this build folder (``--early
+build/snap_top/synth.v``, with pass-10's lane views present; its own
+``--out``) failed its exceptions check on three cuts that match no path:
+the ``scan_in`` cut (line 194) and the two ``scan_out`` cuts (lines 177
+and 184), where the full run on the routed top failed on the first
+alone. Ordinary pending rows do not count in an early run.
