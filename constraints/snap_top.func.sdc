@@ -184,14 +184,12 @@ set_false_path -setup -to [get_ports scan_out[*]]
 set_false_path -setup -through [get_pins u_lane*/scan_out[*]]
 
 # Each scan_in port runs through its port buffer into one lane's scan_in
-# pin (the flow checks that when it places the buffer), and the register
-# there takes the bit on its scan input only in shift mode, where the shift
-# constraints time it. The setup check from the port is cut here as well;
-# its hold check stays. The lane's view carries no functional arc at these
-# pins, so only flat timing saw the cut paths (pass-8: -42.4 ps at SS into
-# u_lane0's clk_half registers). The testbench assertion scan_en_low_in_func
-# covers this cut too.
-set_false_path -setup -from [get_ports scan_in[*]]
+# pin. The lane's view carries no functional arc there, since the register
+# behind each pin is clocked by a divided clock and the view's divided-clock
+# checks cover the functional data pins only, so this mode times no path
+# from scan_in and needs no cut (pass-9's cut matched no path in pass-10's
+# sign-off). Flat timing, which has the lanes' scan flops, cuts the setup
+# check from scan_in itself (scripts/flat_timing.tcl, reason flat_scan_in).
 
 # ============================================================================
 # Resets

@@ -40,6 +40,7 @@ set cell_delay 30.0
 set cell_delay_slow 60.0
 set slow_spare 20.0
 source flow/eco_paths.tcl
+source flow/eco_route.tcl
 
 proc read_plan {file} {
   set lines {}
@@ -154,48 +155,9 @@ if {[dict size $plan]} {
   }
   global_route -end_incremental -resistance_aware -allow_congestion \
     -congestion_report_file [report_file eco congestion_hold.rpt]
-  set drc [report_file eco drc_hold.rpt]
-  # The router can stop on a pin that has no access point (DRT-1231), on a
-  # net that the ECO did not touch, beside a new cell: on pass-9's top it
-  # stopped 30 minutes in at a scan input of the AXI port's register. Each
-  # such net's wires are destroyed too and the routing runs again.
-  for {set attempt 0} {$attempt < 4} {incr attempt} {
-    set attempt_log [report_file eco detailed_route_hold_$attempt.log]
-    if {![catch {tee -file $attempt_log [list detailed_route -output_drc $drc \
-          -droute_end_iter 64 -verbose 1]} error]} {
-      break
-    }
-    set channel [open $attempt_log]
-    set text [read $channel]
-    close $channel
-    set cleared 0
-    foreach {match name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-      # The message gives the database's name, whose brackets are escaped;
-      # the plain name is tried as well
-      set iterm [$block findITerm $name]
-      if {$iterm eq "NULL"} {
-        set iterm [$block findITerm [string map {\\ ""} $name]]
-      }
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        utl::warn FLW 104 "$name: no such pin on a net in the database"
-        continue
-      }
-      set net [$iterm getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-        utl::info FLW 102 "[$net getName]: wires destroyed, its pin $name had no access point"
-      }
-    }
-    if {!$cleared || $attempt == 3} {
-      utl::error FLW 103 "detailed routing of the delay cells stopped: $error"
-    }
-  }
-  set channel [open $drc]
-  set left [regexp -all {violation type:} [read $channel]]
-  close $channel
+  set left [eco_detailed_route [report_file eco drc_hold.rpt] detailed_route_hold]
   if {$left > 0} {
-    utl::warn FLW 96 "$left routing violations left after the delay cells were routed ($drc)"
+    utl::warn FLW 96 "$left routing violations left after the delay cells were routed ([report_file eco drc_hold.rpt])"
   }
   filler_placement $fill_cells
   global_connect

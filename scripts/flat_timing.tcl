@@ -87,8 +87,8 @@ set reasons {
     "Asynchronous reset pins: one core period from the block pin to the top's first synchronizer stages, with no hold relation to an unrelated edge."
   top_scan_out
     "scan_out carries data only in shift mode, and the lockup latch at the end of each chain passes its bit on the falling edge of clk_core. Setup to the block's scan_out ports is cut and hold stays."
-  top_scan_in
-    "scan_in carries data only in shift mode: each scan_in port runs through its port buffer into one lane's scan_in pin, whose register takes the bit on its scan input only with scan_en high. Setup from the block's scan_in ports is cut in the functional mode and hold stays."
+  flat_scan_in
+    "Flat timing's own cut, functional mode only. The top's constraints need none, since the lane's view has no functional arc at its scan_in pins. The lanes' scan flops check setup at SI whatever SE holds (the cell's Liberty has an unconditioned setup arc there), so flat timing times each scan_in port into a chain's first register on a divided clock. scan_in carries data only in shift mode, with scan_en high; the testbench assertion scan_en_low_in_func checks that scan_en is low whenever test_mode is low. Setup from the block's scan_in ports is cut and hold stays."
   top_divider_load
     "In shift mode the tester holds div_sync low, so the top's load stage is static and its path into the divider carries no transition. Bounded by one core period, with no hold check, between the two register groups only."
   top_divider_scan
@@ -377,7 +377,7 @@ set pending_cases     {}
 set lane_pin_clocks   {}
 
 # The written reason of an exception follows from what it names: reset
-# pins, scan_out pins, the block's scan_in ports, the divider's load stage or the divider's paths into
+# pins, scan_out pins, the divider's load stage or the divider's paths into
 # scan flops in shift mode. Any other exception stops
 # the run until a reason is written here.
 proc exception_kind {arguments} {
@@ -391,9 +391,6 @@ proc exception_kind {arguments} {
   }
   if {[lsearch -regexp [dict get $names -to] {(^|/)scan_out\[\d+\]$}] >= 0} {
     return scan_out
-  }
-  if {[lsearch -regexp [dict get $names -from] {^scan_in\[\d+\]$}] >= 0} {
-    return scan_in
   }
   if {[lsearch -regexp [dict get $names -from] {(^|/)divider_load_q_reg$}] >= 0} {
     return divider_load
@@ -924,6 +921,12 @@ foreach entry $inherited_clocks {
       error "flat timing: clock $name does not reach [get_full_name $load] behind [get_full_name $pin]"
     }
   }
+}
+
+# Flat timing's own exceptions, each with its written reason
+if {$mode eq "func"} {
+  sdc set_false_path [list -setup -from [get_ports {scan_in[*]}]]
+  note flat set_false_path added flat_scan_in
 }
 
 set channel [open $output_dir/exceptions.txt w]
