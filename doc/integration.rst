@@ -169,7 +169,11 @@ The south edge faces the cluster array and carries 3,763 pins in the array's
 pin order. Lanes 0 to 7 follow each other from west to east, each lane's 438
 pins within that lane's own width and in the order of the lane's port list:
 the write-detect pins (165), then the state-read pins (273). The 259 journal
-pins follow east of lane 7. South pins are on M3 and M5.
+pins follow east of lane 7, from west to east: ``jn_valid``, ``jn_last``,
+``jn_data[0]`` to ``jn_data[126]``, ``jn_ready``, then ``jn_data[127]`` to
+``jn_data[255]``. ``jn_ready`` enables all 256 of the journal port's output
+registers and stands in the middle of the row, so that none of them lies
+more than half the row's width from it. South pins are on M3 and M5.
 
 The west edge carries the 106 AXI4-Lite pins and the 24 clock, reset and test
 pins, on M4 and M6. The north and east edges carry no signal pins. The exact

@@ -415,9 +415,22 @@ if {$level eq "snap_top"} {
     }
   }
 
-  # Journal port east of lane 7, AXI4-Lite, clocks, resets and test west
+  # Journal port east of lane 7, AXI4-Lite, clocks, resets and test west.
+  # The journal's ready input, which enables all of the port's output
+  # registers, stands in the middle of its row: at the row's east end, on
+  # pass-10's top, its 256 registers spread up to the row's width from it
+  # and its paths missed setup by 16.2 ps at SS through 13 stages.
   set journal_x $column_x
-  place_pin_row [pin_names $journal_pins] south $journal_x [expr {$die_width - $core_margin}] $pin_layers
+  set names [pin_names $journal_pins]
+  foreach name $journal_middle_pins {
+    set at [lsearch -exact $names $name]
+    if {$at < 0} {
+      utl::error FLW 130 "$name is no journal pin"
+    }
+    set names [lreplace $names $at $at]
+    set names [linsert $names [expr {[llength $names] / 2}] $name]
+  }
+  place_pin_row $names south $journal_x [expr {$die_width - $core_margin}] $pin_layers
   set west_from [expr {$lane_row_y + $lane_height + 2.0}]
   place_pin_row [pin_names $west_pins] west $west_from [expr {$die_height - $core_margin}] $west_pin_layers
 }

@@ -80,6 +80,8 @@ set header_gap         6.0
 set pin_layers      {M3 M5}
 set west_pin_layers {M4 M6}
 set journal_pins    {jn_valid jn_last jn_data jn_ready}
+# Pins moved to the middle of the journal row, each in its turn
+set journal_middle_pins {jn_ready}
 
 # West edge, south to north; the clocks sit just above the lane row, where
 # the clk_core spine leaves for the lanes

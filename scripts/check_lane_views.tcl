@@ -1,5 +1,5 @@
 # ============================================================================
-# check_lane_views.tcl  Slack at the lanes' divided-clock pins
+# check_lane_views.tcl  Slack at the lanes' pins, by view and flat
 # ============================================================================
 
 # One sta session at one corner, on the top netlist with the lane's timing
@@ -157,5 +157,75 @@ foreach pin $reset_pins {
   }
   puts $channel "[get_full_name $pin] [join $values { }]"
 }
+# North pins on clk_core: each is driven or loaded by the top's registers
+# through the top's wiring, so it takes the slews that the layout gives,
+# and the view's checks and clock-to-output tables are judged with them.
+# An input's slack is read at the view's pin, and in flat timing at the
+# lane's own cells behind the pin (the worst of them); an output's slack at
+# the top's cells that it drives, in both runs.
+set north_input_names {
+  bm_set_ready bm_scan_valid bm_scan_index bm_scan_word sg_ready
+  ctl_round_active ctl_stall_request ctl_abort div_sync
+}
+set north_output_names {
+  bm_set_valid bm_set_index bm_set_mask bm_scan_ready sg_valid sg_last sg_data
+  sg_segment sg_crc st_drained st_idle st_owned_count
+}
+proc worst_slacks {pins} {
+  set values {}
+  foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+    set worst ""
+    foreach pin $pins {
+      set slack [get_property $pin $property]
+      if {![string is double -strict $slack] || abs($slack) > 1e20} continue
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    lappend values [expr {$worst eq "" ? "-" : [ps $worst]}]
+  }
+  return $values
+}
+# Leaf input pins connected to a lane pin, inside the lane or outside it
+proc side_loads {pin lane inside} {
+  set loads {}
+  set iterator [$pin connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set leaf [$iterator next]
+    if {![$leaf is_leaf] || $leaf eq $pin || [get_property $leaf direction] ne "input"} continue
+    set in_lane [string match $lane/* [get_full_name $leaf]]
+    if {$in_lane == $inside} {
+      lappend loads $leaf
+    }
+  }
+  $iterator finish
+  return $loads
+}
+set north_count 0
+foreach lane $lanes {
+  foreach direction {input output} {
+    set names [expr {$direction eq "input" ? $north_input_names : $north_output_names}]
+    foreach name $names {
+      set pins [get_pins -quiet [list $lane/$name $lane/$name\[*\]]]
+      if {![llength $pins]} {
+        error "check_lane_views: $lane has no pin $name"
+      }
+      foreach pin $pins {
+        if {$direction eq "output"} {
+          set measured [side_loads $pin $lane 0]
+        } elseif {$lane_view ne ""} {
+          set measured [list $pin]
+        } else {
+          set measured [side_loads $pin $lane 1]
+        }
+        if {![llength $measured]} {
+          error "check_lane_views: [get_full_name $pin] has no [expr {$direction eq "output" ? "load at the top" : "load in the lane"}]"
+        }
+        puts $channel "[get_full_name $pin] [join [worst_slacks $measured] { }]"
+        incr north_count
+      }
+    }
+  }
+}
 close $channel
-puts "check_lane_views: [llength [concat $south_inputs $south_outputs $reset_pins]] lane pins written to $output"
+puts "check_lane_views: [llength [concat $south_inputs $south_outputs $reset_pins]] south and reset lane pins and $north_count north pins written to $output"

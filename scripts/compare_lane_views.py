@@ -39,7 +39,9 @@ def kind_of(pin):
     name = pin.split("/")[1]
     if name.startswith("rst_"):
         return "reset"
-    if name.startswith(("wd_stall", "sr_req_valid", "sr_req_segment")):
+    if name.startswith(("wd_stall", "sr_req_valid", "sr_req_segment", "bm_set_valid", "bm_set_index",
+                        "bm_set_mask", "bm_scan_ready", "sg_valid", "sg_last", "sg_data", "sg_segment",
+                        "sg_crc", "st_drained", "st_idle", "st_owned_count")):
         return "output"
     return "input"
 

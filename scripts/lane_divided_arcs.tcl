@@ -18,6 +18,17 @@ set divided_outputs  [get_ports {wd_stall sr_req_valid sr_req_segment[*]}]
 set reference_inputs [get_ports {bm_scan_valid sg_ready ctl_abort div_sync}]
 set reference_limit  1.0
 
+# Every data input on clk_core. write_timing_model gives their checks as
+# scalars, measured at an ideal input edge; they are measured again here at
+# each input slew and written as tables that replace those scalars: on
+# pass-10's layout the top drove sg_ready of u_lane0 with a 102 ps edge, and
+# flat timing found the lane's path from that pin 47 ps longer than the
+# view's scalar setup check allowed.
+set core_inputs [get_ports {
+  bm_set_ready bm_scan_valid bm_scan_index[*] bm_scan_word[*] sg_ready
+  ctl_round_active ctl_stall_request ctl_abort div_sync
+}]
+
 set core_period [get_property [get_clocks clk_core] period]
 set path_count  100000
 
@@ -27,7 +38,7 @@ set path_count  100000
 
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-set_input_delay  0 -clock clk_core [concat $divided_inputs $reference_inputs]
+set_input_delay  0 -clock clk_core [concat $divided_inputs $core_inputs]
 set_output_delay 0 -clock clk_core $divided_outputs
 
 # ============================================================================
@@ -79,42 +90,48 @@ set channel [open $divided_arcs_file w]
 puts $channel "# Lane pins on divided clocks, referred to clk_core, in ps and fF ($corner)"
 puts $channel "input_index $input_slews"
 
-foreach port $divided_inputs {
-  set name [get_full_name $port]
-  set table {}
-  set reaches 0
-  foreach slew $input_slews {
-    set_input_transition $slew $port
-    set margins [input_margins $port $divided_clocks]
-    if {[join $margins ""] ne ""} {
-      set reaches 1
+# Writes the checks of each port in ports over the input slews, each line
+# led by prefix, from registers on the clocks expected
+proc write_input_tables {channel ports expected prefix} {
+  global input_slews
+  foreach port $ports {
+    set name [get_full_name $port]
+    set table {}
+    set reaches 0
+    foreach slew $input_slews {
+      set_input_transition $slew $port
+      set margins [input_margins $port $expected]
+      if {[join $margins ""] ne ""} {
+        set reaches 1
+      }
+      foreach kind {setup_rise setup_fall hold_rise hold_fall} margin $margins {
+        dict lappend table $kind $margin
+      }
     }
-    foreach kind {setup_rise setup_fall hold_rise hold_fall} margin $margins {
-      dict lappend table $kind $margin
+    set_input_transition 0 $port
+    if {!$reaches} {
+      puts $channel "# $name reaches no register"
+      continue
     }
-  }
-  set_input_transition 0 $port
-  if {!$reaches} {
-    puts $channel "# $name reaches no register"
-    continue
-  }
-  foreach kind {setup_rise setup_fall} {
-    if {[lsearch -exact [dict get $table $kind] ""] >= 0} {
-      error "$name has no $kind check at every input slew"
+    foreach kind {setup_rise setup_fall} {
+      if {[lsearch -exact [dict get $table $kind] ""] >= 0} {
+        error "$name has no $kind check at every input slew"
+      }
     }
-  }
-  set kinds {setup_rise setup_fall}
-  if {[lsearch -exact [concat [dict get $table hold_rise] [dict get $table hold_fall]] ""] < 0} {
-    lappend kinds hold_rise hold_fall
-  }
-  foreach kind $kinds {
-    set values {}
-    foreach value [dict get $table $kind] {
-      lappend values [format %.5f $value]
+    set kinds {setup_rise setup_fall}
+    if {[lsearch -exact [concat [dict get $table hold_rise] [dict get $table hold_fall]] ""] < 0} {
+      lappend kinds hold_rise hold_fall
     }
-    puts $channel "$kind $name $values"
+    foreach kind $kinds {
+      set values {}
+      foreach value [dict get $table $kind] {
+        lappend values [format %.5f $value]
+      }
+      puts $channel "$prefix$kind $name $values"
+    }
   }
 }
+write_input_tables $channel $divided_inputs $divided_clocks ""
 
 # ============================================================================
 # Method check on clk_core pins
@@ -151,6 +168,10 @@ foreach port $reference_inputs {
     }
   }
 }
+
+# The tables of the clk_core inputs, which replace write_timing_model's
+# scalar checks in the view (scripts/lane_view_arcs.py)
+write_input_tables $channel $core_inputs clk_core core_
 
 # ============================================================================
 # Clock to output

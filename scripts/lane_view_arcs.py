@@ -15,12 +15,15 @@ def fail(message):
 
 
 CHECK_KINDS = ("setup_rise", "setup_fall", "hold_rise", "hold_fall")
+# Checks of pins on clk_core, which replace write_timing_model's scalars
+CORE_KINDS = tuple(f"core_{kind}" for kind in CHECK_KINDS)
 
 
 def read_arcs(path):
     index = None
     input_index = None
     checks = {}
+    core_checks = {}
     outputs = {}
     with open(path) as channel:
         for number, line in enumerate(channel, 1):
@@ -32,14 +35,18 @@ def read_arcs(path):
                 index = [float(word) for word in words[1:]]
             elif kind == "input_index":
                 input_index = [float(word) for word in words[1:]]
-            elif kind in CHECK_KINDS and len(words) > 2:
+            elif (kind in CHECK_KINDS or kind in CORE_KINDS) and len(words) > 2:
                 if input_index is None:
                     fail(f"{path} line {number}: a check before input_index")
                 values = [float(word) for word in words[2:]]
                 if len(values) != len(input_index):
                     fail(f"{path} line {number}: {len(values)} values for {len(input_index)} input slews")
+                target = checks
+                if kind in CORE_KINDS:
+                    target = core_checks
+                    kind = kind[len("core_"):]
                 check, rf = kind.split("_")
-                checks.setdefault(words[1], {}).setdefault(check, {})[rf] = values
+                target.setdefault(words[1], {}).setdefault(check, {})[rf] = values
             elif kind == "output" and len(words) > 4 and words[2] in ("rise", "fall") \
                     and words[3] in ("delay", "transition"):
                 table = outputs.setdefault(words[1], {})
@@ -54,15 +61,19 @@ def read_arcs(path):
                 fail(f"{path}: output {pin} has no {key[0]} {key[1]} table")
             if len(table[key]) != len(index):
                 fail(f"{path}: output {pin} {key[0]} {key[1]} has {len(table[key])} values for {len(index)} loads")
-    for pin, kinds in checks.items():
-        if pin in outputs:
-            fail(f"{path}: {pin} has both checks and output tables")
-        if "setup" not in kinds:
-            fail(f"{path}: {pin} has no setup check")
-        for check, edges in kinds.items():
-            if set(edges) != {"rise", "fall"}:
-                fail(f"{path}: {pin} {check} lacks a rise or a fall table")
-    return index, input_index, checks, outputs
+    for table in (checks, core_checks):
+        for pin, kinds in table.items():
+            if pin in outputs:
+                fail(f"{path}: {pin} has both checks and output tables")
+            if "setup" not in kinds:
+                fail(f"{path}: {pin} has no setup check")
+            for check, edges in kinds.items():
+                if set(edges) != {"rise", "fall"}:
+                    fail(f"{path}: {pin} {check} lacks a rise or a fall table")
+    both = sorted(set(checks) & set(core_checks))
+    if both:
+        fail(f"{path}: {', '.join(both[:5])} given both divided-clock and clk_core checks")
+    return index, input_index, checks, core_checks, outputs
 
 
 def numbers(values):
@@ -117,7 +128,7 @@ def main():
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    index, input_index, checks, outputs = read_arcs(arguments.arcs)
+    index, input_index, checks, core_checks, outputs = read_arcs(arguments.arcs)
     wanted = set(checks) | set(outputs)
     with open(arguments.model) as channel:
         lines = channel.read().split("\n")
@@ -127,11 +138,16 @@ def main():
     pin_related = set()
     related = None
     found = set()
-    conditions = {name: 0 for name in MODE_CONDITIONS}
+    # The timing group being read, held back until its end for a pin whose
+    # clk_core checks are replaced by tables
+    group = None
+    group_related = None
+    group_type = None
+    replaced = {}
     template_written = False
     for line in lines:
         if not template_written and re.match(r"^  (lu_table_template|type|cell) ?\(", line) \
-                and (outputs or checks):
+                and (outputs or checks or core_checks):
             if outputs:
                 result += [
                     "  lu_table_template(divided_load) {",
@@ -139,7 +155,7 @@ def main():
                     f'    index_1("{numbers(index)}");',
                     "  }",
                 ]
-            if checks:
+            if checks or core_checks:
                 result += [
                     "  lu_table_template(divided_slew) {",
                     "    variable_1 : constrained_pin_transition;",
@@ -147,21 +163,42 @@ def main():
                     "  }",
                 ]
             template_written = True
+        target = result if group is None else group
         match = re.match(r'^    pin\("([^"]+)"\) \{$', line)
         if match:
             pin = match.group(1)
             pin_related = set()
+        if pin in core_checks and line == "      timing() {":
+            group = [line]
+            group_related = None
+            group_type = None
+            continue
         related_match = re.match(r'^        related_pin : "([^"]+)";$', line)
         if related_match:
             related = related_match.group(1)
             pin_related.add(related)
-            result.append(line)
+            target.append(line)
             if related in MODE_CONDITIONS:
-                result.append(f'        when : "{MODE_CONDITIONS[related]}";')
-                conditions[related] += 1
+                target.append(f'        when : "{MODE_CONDITIONS[related]}";')
+            if group is not None:
+                group_related = related
             continue
         if re.match(r"^        when :", line):
             fail(f"{arguments.model}: pin {pin} already has a when condition")
+        type_match = re.match(r"^        timing_type : (setup|hold)_rising;$", line)
+        if type_match and group is not None:
+            group_type = type_match.group(1)
+        if group is not None and line == "      }":
+            group.append(line)
+            if group_related == "clk_core" and group_type in core_checks[pin]:
+                replaced.setdefault(pin, set()).add(group_type)
+            else:
+                result += group
+            group = None
+            continue
+        if group is not None:
+            group.append(line)
+            continue
         if pin is not None and line == "    }":
             if pin in wanted:
                 if "clk_core" in pin_related:
@@ -171,12 +208,23 @@ def main():
                 else:
                     result += output_group(pin, outputs[pin], index)
                 found.add(pin)
+            if pin in core_checks:
+                if replaced.get(pin, set()) != set(core_checks[pin]):
+                    fail(f"{arguments.model}: {pin} has no clk_core {' or '.join(sorted(core_checks[pin]))} "
+                         f"check to replace, so it is no clk_core pin")
+                result += check_groups(pin, core_checks[pin], input_index)
             pin = None
         result.append(line)
 
-    missing = sorted(wanted - found)
+    missing = sorted(wanted - found) + sorted(set(core_checks) - set(replaced))
     if missing:
         fail(f"{arguments.model} has no pin {', '.join(missing[:5])}")
+    conditions = {name: 0 for name in MODE_CONDITIONS}
+    for line in result:
+        condition = re.match(r'^        when : "([^"]+)";$', line)
+        for name, text in MODE_CONDITIONS.items():
+            if condition and condition.group(1) == text:
+                conditions[name] += 1
     if not conditions["clk_core"] or not conditions["clk_test"]:
         fail(f"{arguments.model} lacks arcs of clk_core or clk_test ({conditions})")
 
@@ -185,7 +233,8 @@ def main():
         channel.write("\n".join(result))
     print(f"lane_view_arcs: {conditions['clk_core']} clk_core and {conditions['clk_test']} clk_test arcs "
           f"conditioned on test_mode; {len(checks)} divided-clock inputs and {len(outputs)} outputs "
-          f"given clk_core arcs; written to {arguments.out}")
+          f"given clk_core arcs; {len(core_checks)} clk_core inputs given checks tabled over the input "
+          f"slew; written to {arguments.out}")
 
 
 if __name__ == "__main__":
