@@ -143,8 +143,11 @@ crossing-report-test:
 # ============================================================================
 
 # The top is timed once with the lane's view and once flat, with the same
-# plain constraints, and the slacks at every lane's divided-clock pins are
-# compared. The view's checks at the divided-clock inputs are tables over
+# plain constraints (5% variation on cells and nets, as both levels set),
+# and the slacks at every lane's south, reset and north pins are compared.
+# The view's input checks carry that variation for the lane's paths (pass-10's
+# views, without it and with scalar checks at the clk_core pins, read
+# sg_ready of u_lane0 47 ps better than flat timing). The view's checks at the divided-clock inputs are tables over
 # the slew at the pin (5 to 160 ps), measured by lane_divided_arcs.tcl, and
 # take an ideal edge at the clk_core pin, as write_timing_model's own arcs
 # do; scalar checks, measured at one slew, were up to 36.0 ps off on

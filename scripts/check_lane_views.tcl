@@ -85,8 +85,10 @@ if {$lane_view eq ""} {
 # Constraints
 # ============================================================================
 
-# Ideal ports, no variation and no uncertainty: the slacks measure the
-# paths alone
+# Ideal ports and no uncertainty, so that the slacks measure the paths
+# alone, with the variation of both levels' constraints (5% late and early
+# on cells and nets), which the view's check tables carry for the lane's
+# paths behind each input pin
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_generated_clock -name clk_half -source [get_ports clk_core] \
   -master_clock clk_core -divide_by 2 [get_pins u_half_buffer.u_cell/Y]
@@ -100,6 +102,10 @@ if {$lane_view eq ""} {
 }
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports {test_mode scan_en clk_test}]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
 
 set south_inputs  {}
 set south_outputs {}
@@ -218,9 +224,8 @@ foreach lane $lanes {
         } else {
           set measured [side_loads $pin $lane 1]
         }
-        if {![llength $measured]} {
-          error "check_lane_views: [get_full_name $pin] has no [expr {$direction eq "output" ? "load at the top" : "load in the lane"}]"
-        }
+        # A pin with no load on its side (an unused bit) has no path in
+        # either run, and compare_lane_views.py skips it
         puts $channel "[get_full_name $pin] [join [worst_slacks $measured] { }]"
         incr north_count
       }

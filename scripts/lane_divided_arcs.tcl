@@ -19,11 +19,11 @@ set reference_inputs [get_ports {bm_scan_valid sg_ready ctl_abort div_sync}]
 set reference_limit  1.0
 
 # Every data input on clk_core. write_timing_model gives their checks as
-# scalars, measured at an ideal input edge; they are measured again here at
-# each input slew and written as tables that replace those scalars: on
-# pass-10's layout the top drove sg_ready of u_lane0 with a 102 ps edge, and
-# flat timing found the lane's path from that pin 47 ps longer than the
-# view's scalar setup check allowed.
+# scalars, measured at an ideal input edge and without variation; they are
+# measured again here at each input slew and written as tables that replace
+# those scalars: on pass-10's layout the top drove sg_ready of u_lane0 with
+# a 102 ps edge, and flat timing found the lane's path from that pin 47 ps
+# longer than the view's scalar setup check allowed.
 set core_inputs [get_ports {
   bm_set_ready bm_scan_valid bm_scan_index[*] bm_scan_word[*] sg_ready
   ctl_round_active ctl_stall_request ctl_abort div_sync
@@ -131,8 +131,6 @@ proc write_input_tables {channel ports expected prefix} {
     }
   }
 }
-write_input_tables $channel $divided_inputs $divided_clocks ""
-
 # ============================================================================
 # Method check on clk_core pins
 # ============================================================================
@@ -169,9 +167,31 @@ foreach port $reference_inputs {
   }
 }
 
-# The tables of the clk_core inputs, which replace write_timing_model's
-# scalar checks in the view (scripts/lane_view_arcs.py)
+# ============================================================================
+# Tables of the input checks
+# ============================================================================
+
+# The checks are measured with the variation of the lane's own constraints
+# (5% late and early on cells and nets). At the top a check arc is a
+# constant that the top's cell and net derates do not reach, so a check
+# measured without them left out 5% of the lane's paths behind the pin:
+# on pass-10's layout 34 ps at sg_ready of u_lane0, whose 422 ps data path
+# ends at a register 253 ps down the lane's tree. The clock-to-output
+# tables below are delays, which the top derates itself, and are measured
+# without.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# Divided-clock inputs, given clk_core checks in the view
+write_input_tables $channel $divided_inputs $divided_clocks ""
+
+# clk_core inputs, whose tables replace write_timing_model's scalar checks
+# in the view (scripts/lane_view_arcs.py)
 write_input_tables $channel $core_inputs clk_core core_
+
+unset_timing_derate
 
 # ============================================================================
 # Clock to output
