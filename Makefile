@@ -130,7 +130,7 @@ $(call flow_stage,$(1),cts_fast,cts_fast,5_cts.odb,5_1_cts_fast.odb)
 $(call flow_stage,$(1),grt,grt,5_1_cts_fast.odb,5_2_grt.odb)
 $(call flow_stage,$(1),route,route,5_2_grt.odb,6_route.odb)
 $(call flow_stage,$(1),eco,eco,6_route.odb,6_1_eco.odb)
-$(BUILD)/$(1)/stamps/eco: flow/eco_drc.tcl flow/eco_setup.tcl flow/eco_unbuffer.tcl flow/eco_hold.tcl flow/eco_hold_revert.tcl flow/eco_hold_plan.tcl flow/eco_setup_slack.tcl flow/eco_insert.tcl flow/eco_paths.tcl flow/eco_route.tcl
+$(BUILD)/$(1)/stamps/eco: flow/eco_drc.tcl flow/eco_setup.tcl flow/eco_setup_cells.tcl flow/eco_hold.tcl flow/eco_hold_revert.tcl flow/eco_hold_plan.tcl flow/eco_setup_slack.tcl flow/eco_insert.tcl flow/eco_paths.tcl flow/eco_route.tcl
 $(BUILD)/$(1)/stamps/cts: flow/clock_spine.tcl
 $(call flow_stage,$(1),final,final,$(FINAL_INPUT_$(1)),6_final.odb)
 

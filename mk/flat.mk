@@ -188,9 +188,12 @@ check-lane-views: $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_VIEW_OUT)/flat_$(
 # The check must fail on a view whose clk_core setup arc at one state-read
 # pin leaves out the divided clock's insertion
 LANE_VIEW_BAD := $(BUILD)/tests/lane_view_wrong_arc
+# and on a view whose clk_core setup check at sg_ready is write_timing_model's
+# scalar, taken at an ideal edge and without variation
+LANE_VIEW_IDEAL := $(BUILD)/tests/lane_view_ideal_edge
 
 check-lane-views-test: | $(BUILD)/lib/.unpacked
-	@mkdir -p $(LANE_VIEW_BAD)
+	@mkdir -p $(LANE_VIEW_BAD) $(LANE_VIEW_IDEAL)
 	$(PYTHON) tests/cases/lane_view_wrong_arc.py $(LANE_VIEW_DIR)/snap_lane_SS.lib $(LANE_VIEW_BAD)/snap_lane_SS.lib
 	@if $(MAKE) --no-print-directory check-lane-views LANE_VIEW_DIR=$(LANE_VIEW_BAD) LANE_VIEW_CORNERS=SS \
 	  LANE_VIEW_OUT=$(LANE_VIEW_BAD)/out > $(LANE_VIEW_BAD)/check.log 2>&1; then \
@@ -198,3 +201,11 @@ check-lane-views-test: | $(BUILD)/lib/.unpacked
 	@grep -q '^FAIL u_lane[0-7]/sr_rsp_data\[3\] setup rise' $(LANE_VIEW_BAD)/out/compare_SS.txt \
 	  || { echo "check-lane-views failed without naming sr_rsp_data[3]"; exit 1; }
 	@echo "check-lane-views fails on a view with a wrong arc, as it must"
+	$(PYTHON) tests/cases/lane_view_ideal_edge.py $(LANE_VIEW_DIR)/snap_lane_SS.lib \
+	  $(LANE_VIEW_DIR)/snap_lane_SS_model.lib $(LANE_VIEW_IDEAL)/snap_lane_SS.lib
+	@if $(MAKE) --no-print-directory check-lane-views LANE_VIEW_DIR=$(LANE_VIEW_IDEAL) LANE_VIEW_CORNERS=SS \
+	  LANE_VIEW_OUT=$(LANE_VIEW_IDEAL)/out > $(LANE_VIEW_IDEAL)/check.log 2>&1; then \
+	  echo "check-lane-views passed a view with an ideal-edge check"; exit 1; fi
+	@grep -q '^FAIL u_lane[0-7]/sg_ready setup' $(LANE_VIEW_IDEAL)/out/compare_SS.txt \
+	  || { echo "check-lane-views failed without naming sg_ready"; exit 1; }
+	@echo "check-lane-views fails on a view whose sg_ready check takes an ideal edge, as it must"

@@ -166,9 +166,10 @@ foreach pin $reset_pins {
 # North pins on clk_core: each is driven or loaded by the top's registers
 # through the top's wiring, so it takes the slews that the layout gives,
 # and the view's checks and clock-to-output tables are judged with them.
-# An input's slack is read at the view's pin, and in flat timing at the
-# lane's own cells behind the pin (the worst of them); an output's slack at
-# the top's cells that it drives, in both runs.
+# Each slack is the worst path through the lane pin for each edge at the
+# pin, as find_timing_paths gives it: in flat timing the slack property of
+# the lane's first cell behind sg_ready read 37 ps above the worst path
+# through it (pass-10's layout, u_lane2/bm_scan_word[20], SS).
 set north_input_names {
   bm_set_ready bm_scan_valid bm_scan_index bm_scan_word sg_ready
   ctl_round_active ctl_stall_request ctl_abort div_sync
@@ -177,58 +178,29 @@ set north_output_names {
   bm_set_valid bm_set_index bm_set_mask bm_scan_ready sg_valid sg_last sg_data
   sg_segment sg_crc st_drained st_idle st_owned_count
 }
-proc worst_slacks {pins} {
+proc through_slacks {pin} {
   set values {}
-  foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
-    set worst ""
-    foreach pin $pins {
-      set slack [get_property $pin $property]
-      if {![string is double -strict $slack] || abs($slack) > 1e20} continue
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-      }
-    }
-    lappend values [expr {$worst eq "" ? "-" : [ps $worst]}]
-  }
-  return $values
-}
-# Leaf input pins connected to a lane pin, inside the lane or outside it
-proc side_loads {pin lane inside} {
-  set loads {}
-  set iterator [$pin connected_pin_iterator]
-  while {[$iterator has_next]} {
-    set leaf [$iterator next]
-    if {![$leaf is_leaf] || $leaf eq $pin || [get_property $leaf direction] ne "input"} continue
-    set in_lane [string match $lane/* [get_full_name $leaf]]
-    if {$in_lane == $inside} {
-      lappend loads $leaf
+  foreach delay {max min} {
+    foreach rf {rise fall} {
+      set end [lindex [find_timing_paths -${rf}_through $pin -path_delay $delay \
+                         -group_path_count 1 -endpoint_path_count 1] 0]
+      lappend values [expr {$end eq "" ? "-" : [ps [get_property $end slack]]}]
     }
   }
-  $iterator finish
-  return $loads
+  return [list [lindex $values 0] [lindex $values 1] [lindex $values 2] [lindex $values 3]]
 }
 set north_count 0
 foreach lane $lanes {
-  foreach direction {input output} {
-    set names [expr {$direction eq "input" ? $north_input_names : $north_output_names}]
-    foreach name $names {
-      set pins [get_pins -quiet [list $lane/$name $lane/$name\[*\]]]
-      if {![llength $pins]} {
-        error "check_lane_views: $lane has no pin $name"
-      }
-      foreach pin $pins {
-        if {$direction eq "output"} {
-          set measured [side_loads $pin $lane 0]
-        } elseif {$lane_view ne ""} {
-          set measured [list $pin]
-        } else {
-          set measured [side_loads $pin $lane 1]
-        }
-        # A pin with no load on its side (an unused bit) has no path in
-        # either run, and compare_lane_views.py skips it
-        puts $channel "[get_full_name $pin] [join [worst_slacks $measured] { }]"
-        incr north_count
-      }
+  foreach name [concat $north_input_names $north_output_names] {
+    set pins [lsort -unique [lmap pin [get_pins -quiet [list $lane/$name $lane/$name\[*\]]] {get_full_name $pin}]]
+    if {![llength $pins]} {
+      error "check_lane_views: $lane has no pin $name"
+    }
+    # A pin that no path crosses (an unused bit) has no slack in either
+    # run, and compare_lane_views.py skips it
+    foreach pin $pins {
+      puts $channel "$pin [join [through_slacks [get_pins $pin]] { }]"
+      incr north_count
     }
   }
 }

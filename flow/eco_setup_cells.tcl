@@ -1,0 +1,292 @@
+# ============================================================================
+# eco_setup_cells.tcl  Setup ECO at the slow corner: short repeaters taken
+#                      out, weak drivers sized up
+# ============================================================================
+
+# Run by eco.tcl in a session of its own after eco_setup.tcl, with the slow
+# corner loaded alone, on the swapped database. Repair at placement and
+# global route leaves two kinds of cell on paths that the threshold swaps
+# cannot mend, and both need new wiring:
+# - buffers whose loads no longer need them: on pass-10's top the 48
+#   journal-port registers that missed setup by up to 16.2 ps after the
+#   swaps all ran from the input jn_ready through three BUFx6f in series
+#   (rebuffer19390, 19367 and 19356, 53 ps), each driving a net of 1.3 to
+#   2.7 fF, and every cell of the path was SLVT already. A buffer on a
+#   failing path is taken out when the net that it drives holds at most
+#   unbuffer_cap_limit of wire and pins, so that its driver takes that load
+#   in its place, and when neither of its nets reaches a port or a hardened
+#   block.
+# - drivers too weak for their nets: on pass-11's top three BUFx2 in
+#   series, each driving 24 loads of the collection tree (30 fF, edges of
+#   165 to 241 ps), stood on a path that missed setup by 53.7 ps at global
+#   route. A cell on a failing path whose output edge is slower than
+#   resize_slew takes the same function's cell of at least twice its drive,
+#   in its threshold flavour, round by round while paths fail.
+# The sized cells are legalized with every other cell locked, the changed
+# nets' wires are destroyed and routed again on incremental global routes,
+# with the rest of the routing kept. The stage extracts the result in a
+# session of its own and stops if the worst setup slack at this corner is
+# lower than before.
+source flow/common.tcl
+source flow/eco_route.tcl
+open_stage $::env(ECO_INPUT)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_flow_constraints
+set_wire_estimates
+set_dont_use $dont_use_cells
+extract_in_session $build_dir/$::env(ECO_INPUT) $build_dir/6_1_cells_before.spef
+read_flow_constraints
+report_timing_summary eco_cells_before
+set worst_before [worst_slack -max]
+set unbuffer_cap_limit 3.0
+set resize_slew 60.0
+set resize_rounds 3
+set corner [sta::cmd_scene]
+
+# A net that reaches a port or a hardened block keeps its buffers: the port
+# buffers and the lanes' pin buffers are placed by the flow on purpose
+proc net_reaches_boundary {net} {
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 5000 \
+  -endpoint_path_count 1 -slack_max 0]
+utl::info FLW 120 "[llength $paths] endpoints fail setup after the swaps"
+set candidates {}
+foreach path $paths {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+    if {[get_property $pin is_clock]} continue
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {[dict exists $candidates $name]} continue
+    if {![regexp {^BUFx} [get_property $cell ref_name]]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || [$inst isFixed]} continue
+    set input_pins [get_pins -of_objects $cell -filter "direction == input"]
+    if {[llength $input_pins] != 1} continue
+    set input_net [[sta::sta_to_db_pin $input_pins] getNet]
+    set output_net [[sta::sta_to_db_pin $pin] getNet]
+    if {$input_net eq "NULL" || $output_net eq "NULL"} continue
+    if {[$input_net isDoNotTouch] || [$output_net isDoNotTouch]} continue
+    if {[net_reaches_boundary $input_net] || [net_reaches_boundary $output_net]} continue
+    set load [[get_nets -of_objects $pin] capacitance $corner max]
+    if {$load > $unbuffer_cap_limit * 1e-15} continue
+    dict set candidates $name [list [$input_net getName] [$output_net getName] \
+      [format %.2f [expr {$load * 1e15}]]]
+  }
+}
+
+# The function's cell of at least twice the drive, in the same flavour, or
+# the strongest one above it; "" where there is none
+proc stronger_master {master} {
+  global dont_use_cells
+  if {![regexp {^(.+)x(\d+(?:p\d+)?)(f?)_ASAP7_75t_(SL|L|R)$} $master -> base drive suffix flavour]} {
+    return ""
+  }
+  set drive [string map {p .} $drive]
+  set best ""
+  set best_drive 0
+  set strongest ""
+  set strongest_drive 0
+  foreach cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$flavour] {
+    set name [get_name $cell]
+    if {![regexp {^(.+)x(\d+(?:p\d+)?)(f?)_ASAP7_75t_(SL|L|R)$} $name -> other other_drive]} continue
+    if {$other ne $base} continue
+    set banned 0
+    foreach pattern $dont_use_cells {
+      if {[string match $pattern $name]} {
+        set banned 1
+      }
+    }
+    if {$banned} continue
+    set other_drive [string map {p .} $other_drive]
+    if {$other_drive <= $drive} continue
+    if {$other_drive >= 2 * $drive && ($best eq "" || $other_drive < $best_drive)} {
+      set best $name
+      set best_drive $other_drive
+    }
+    if {$other_drive > $strongest_drive} {
+      set strongest $name
+      set strongest_drive $other_drive
+    }
+  }
+  return [expr {$best ne "" ? $best : $strongest}]
+}
+
+if {![llength $paths]} {
+  save_stage $::env(ECO_OUTPUT)
+} else {
+  set_routing_rules
+  remove_fillers
+  global_route -start_incremental
+  set changed_nets {}
+
+  # --------------------------------------------------------------------------
+  # Short repeaters
+  # --------------------------------------------------------------------------
+
+  # The resizer's remove_buffers stops on the incremental global routes
+  # (GRT-0703, a pin with no segment of the route) whether the wires are
+  # destroyed first or not, so each buffer is taken out in the database:
+  # the loads of its output net move to its input net, and the cell and its
+  # output net are destroyed. The incremental router sees each change.
+  set channel [open [report_file eco unbuffered.txt] w]
+  puts $channel "# Buffers taken out by eco_setup_cells.tcl: instance, master, input net, output net, load in fF"
+  dict for {name item} $candidates {
+    lassign $item input_net output_net load
+    puts $channel "$name [get_property [get_cells $name] ref_name] $input_net $output_net $load"
+  }
+  close $channel
+  set names [dict keys $candidates]
+  foreach name $names {
+    set inst [$block findInst $name]
+    set input_iterm ""
+    set output_iterm ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+      if {[$iterm isInputSignal]} {
+        set input_iterm $iterm
+      } elseif {[$iterm isOutputSignal]} {
+        set output_iterm $iterm
+      }
+    }
+    if {$input_iterm eq "" || $output_iterm eq ""} {
+      utl::error FLW 123 "$name: no signal input and output pin"
+    }
+    set input_net [$input_iterm getNet]
+    set output_net [$output_iterm getNet]
+    $output_iterm disconnect
+    $input_iterm disconnect
+    foreach iterm [$output_net getITerms] {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+    if {[llength [$output_net getITerms]] || [llength [$output_net getBTerms]]} {
+      utl::error FLW 128 "$name: its output net [$output_net getName] still has pins"
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    lappend changed_nets [$input_net getName]
+  }
+  utl::info FLW 122 "[llength $names] buffers on failing paths taken out"
+
+  # --------------------------------------------------------------------------
+  # Weak drivers
+  # --------------------------------------------------------------------------
+
+  # Each round expands its failing paths into pin names before the first
+  # swap, since replace_cell leaves the paths found before it pointing at
+  # vertices that are gone
+  set resized {}
+  set channel [open [report_file eco resized.txt] w]
+  puts $channel "# Cells sized up by eco_setup_cells.tcl: instance, master before, master after, output edge in ps"
+  for {set round 0} {$round < $resize_rounds} {incr round} {
+    set failing [find_timing_paths -path_delay max -sort_by_slack -group_path_count 5000 \
+      -endpoint_path_count 1 -slack_max 0]
+    if {![llength $failing]} {
+      break
+    }
+    set pins {}
+    foreach path $failing {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+        if {[get_property $pin is_clock]} continue
+        lappend pins [get_full_name $pin]
+      }
+    }
+    set moves 0
+    foreach name [lsort -unique $pins] {
+      set pin [get_pins $name]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew < $resize_slew} continue
+      set cell [get_cells -of_objects $pin]
+      set instance [get_full_name $cell]
+      set master [get_property $cell ref_name]
+      if {[regexp {^(SDF|DFF|DHL|DLL|ICG|TIE|fakeram)} $master] || [string match *_buffer.u_cell $instance]} continue
+      set inst [$block findInst $instance]
+      if {$inst eq "NULL" || [$inst isDoNotTouch] || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+      set stronger [stronger_master $master]
+      if {$stronger eq ""} continue
+      replace_cell $cell [lindex [get_lib_cells */$stronger] 0]
+      puts $channel [format "%s %s %s %.1f" $instance $master $stronger $slew]
+      dict set resized $instance 1
+      incr moves
+    }
+    utl::info FLW 131 "resize round $round: [llength $failing] failing endpoints, $moves cells sized up"
+    if {!$moves} {
+      break
+    }
+  }
+  close $channel
+
+  # The sized cells are legalized with every other cell locked
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $resized [$inst getName]]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach instance [dict keys $resized] {
+    foreach iterm [[$block findInst $instance] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend changed_nets [$net getName]
+      }
+    }
+  }
+
+  # The changed nets keep wires that ran to pins that moved or went; they
+  # are destroyed, and the nets are routed again
+  set changed_nets [lsort -unique $changed_nets]
+  foreach net_name $changed_nets {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      utl::error FLW 129 "$net_name: a changed net is gone"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -resistance_aware -allow_congestion \
+    -congestion_report_file [report_file eco congestion_cells.rpt]
+  set drc [report_file eco drc_cells.rpt]
+  set left 0
+  if {[llength $changed_nets]} {
+    set left [eco_detailed_route $drc detailed_route_cells]
+  }
+  if {$left > 0} {
+    utl::error FLW 124 "$left routing violations left after the changed nets were routed ($drc)"
+  }
+  filler_placement $fill_cells
+  global_connect
+  utl::info FLW 125 "[llength $names] buffers taken out, [dict size $resized] cells sized up, [llength $changed_nets] nets routed again"
+  save_stage $::env(ECO_OUTPUT)
+
+  # The result, extracted in a session of its own, against the slack before
+  extract_in_session $build_dir/$::env(ECO_OUTPUT) $build_dir/6_1_cells.spef
+  read_flow_constraints
+  report_timing_summary eco_cells
+  set worst_after [worst_slack -max]
+  utl::info FLW 126 [format "worst setup slack %.1f ps before, %.1f ps after" $worst_before $worst_after]
+  if {$worst_after < $worst_before} {
+    utl::error FLW 127 "the cells taken out and sized up lowered the worst setup slack"
+  }
+}
