@@ -6,8 +6,9 @@
 # the one before saved:
 #   eco_drc.tcl         the router's last violations, rerouted
 #   eco_setup.tcl       setup at the slow corner, by like-footprint swaps
-#   eco_setup_cells.tcl    setup at the slow corner, by short repeaters taken
-#                       out of the paths that the swaps leave failing
+#   eco_setup_cells.tcl setup at the slow corner on the paths that the
+#                       swaps leave failing, by short repeaters taken out
+#                       and weak drivers sized up, routed again
 #   eco_hold.tcl        hold at the fast corner, by slower threshold twins
 #   eco_hold_revert.tcl those hold swaps that cost setup at the slow
 #                       corner, taken back
@@ -29,8 +30,8 @@ proc eco_step {script input output {mode ""}} {
 }
 eco_step eco_drc.tcl        6_route.odb  6_0_drc.odb
 eco_step eco_setup.tcl      6_0_drc.odb  6_1_setup.odb
-eco_step eco_setup_cells.tcl   6_1_setup.odb 6_1_unbuffer.odb
-eco_step eco_hold.tcl       6_1_unbuffer.odb 6_1_hold.odb
+eco_step eco_setup_cells.tcl 6_1_setup.odb 6_1_cells.odb
+eco_step eco_hold.tcl       6_1_cells.odb 6_1_hold.odb
 eco_step eco_hold_revert.tcl 6_1_hold.odb 6_1_swap.odb
 eco_step eco_hold_plan.tcl  6_1_swap.odb 6_1_func_plan.txt func
 eco_step eco_hold_plan.tcl  6_1_swap.odb 6_1_shift_plan.txt shift
