@@ -253,9 +253,14 @@ partition's abstract. The abstract refers the lane's checks to its
 the lane's divided clocks. Its timing view carries arcs at those pins
 referred to ``clk_core`` with the divided clock's insertion included, every
 arc conditioned on ``test_mode``, so one view a corner serves both modes.
-The setup and hold checks at the divided-clock inputs are tables over the
-pin's transition (5 to 160 ps), since the top drives some of them through
-delay cells with slow edges. The lane's own constraints keep 60 ps of its
+The setup and hold checks at every data input, on the divided clocks and
+on ``clk_core`` alike, are tables over the pin's transition (5 to 160 ps),
+since the top drives some of them through delay cells and long wires with
+slow edges, and they carry the lane's 5% variation on cells and nets,
+which the top's derates do not apply to a check. A top that times the lane
+by this view must therefore not derate the view's checks again. The
+clock-to-output arcs are delays without variation, which the top's cell
+derate reaches. The lane's own constraints keep 60 ps of its
 state-read response budget (890 ps against the interface's 830 ps) for
 the top's port buffer in front of the lane pin; a top that drives those
 pins otherwise must keep its own delay to the lane pin within 60 ps.

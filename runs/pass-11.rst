@@ -9,11 +9,12 @@ The lane kept pass-10's layout: its stages read the same inputs, apart
 from the routed ECO's scripts and the floorplan script, whose changes in
 this pass concern the top alone. ``flow/floorplan.tcl`` was run again on
 the lane by make and wrote a database identical byte for byte to
-pass-10's; the lane's ECO was run again with the new scripts at 4
-threads in a scratch folder (``LEVEL=snap_lane openroad flow/eco.tcl``),
-found no failing setup path for ``eco_unbuffer.tcl`` and wrote a
-database identical byte for byte to pass-10's ``6_1_eco.odb``, so make
-was given ``-o build/snap_lane/6_1_eco.odb`` for the top's stages. The
+pass-10's; the lane's ECO was run again with the scripts of commit
+``c80ae76`` at 4 threads in a scratch folder (``LEVEL=snap_lane openroad
+flow/eco.tcl``), found no failing setup path for ``eco_setup_cells.tcl``
+and wrote a database identical byte for byte to pass-10's
+``6_1_eco.odb``, so make was given ``-o build/snap_lane/6_1_eco.odb`` for
+the top's stages. The
 lane's views were written again (``make abstract-lane NUM_THREADS=4``).
 The top was built from synthesis: ``make NUM_THREADS=8 grt-top``, then
 ``make NUM_THREADS=12 gds-top``, from commit ``COMMIT``.

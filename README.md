@@ -149,7 +149,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, whose files are read in place.
 | `make views-test` | the views' readback on an SDC that names a missing port, a truncated LEF and a missing file, each of which must fail |
 | `make signoff` | every level rebuilt and judged by the sign-off command, then the project's own checks |
 | `make checks-lane`, `make checks-top`, `make scan-sim`, `make flat` | the project's own checks on a given `DATABASE` |
-| `make insertion`, `make check-lane-views` | the block's clock insertion from flat timing against 595 and 715 ps, with the trunk's and each level's share; the lane views' arcs at the divided-clock pins against flat timing |
+| `make insertion`, `make check-lane-views` | the block's clock insertion from flat timing against 595 and 715 ps, with the trunk's and each level's share; the lane views against flat timing at every lane pin (south, reset and north), with 5% variation in both runs |
 | `make crossing-report CROSSING_RUN=pass-6` | `doc/crossing_report.rst` from the flat-timing summary, with setup, hold and skew at every ratio crossing against 80 and 100 ps |
 | `make model` | the Murphi model checks |
 | `make pictures` | `doc/images/*.png` from a DEF of each level's final database, or of `PICTURE_LANE_DB` and `PICTURE_TOP_DB` (`scripts/layout_picture.py`); the pictures of pass-6 came from `make pictures-lane PICTURE_RUN=pass-6` and `make pictures-top PICTURE_RUN=pass-6` on the final databases, with `PICTURE_LANE_IR` and `PICTURE_TOP_IR` at the sign-off runs' `ir/VDD.voltage.csv` |
