@@ -15,18 +15,20 @@
 #   eco_hold_plan.tcl   the hold paths still under the threshold at the
 #                       fast corner, in the functional mode and in the
 #                       shift mode, written as plans (the functional
-#                       session extracts 6_1_swap.spef for the rest)
+#                       session extracts ROUND_swap.spef for the rest)
 #   eco_setup_slack.tcl the slow corner's setup slack at the plans' pins
 #   eco_insert.tcl      routed delay cells on those paths, at the pin with
 #                       the most setup slack at the slow corner
+#   and the plans, the slack and the delay cells once more, on the routed
+#   delay cells of the first round
 # Setup comes before hold, so that no swap for setup speeds up a hold path
 # once hold is mended. The last session reports the result.
 source flow/common.tcl
 
-proc eco_step {script input output {mode ""}} {
+proc eco_step {script input output {mode ""} {round 6_1}} {
   global level build_root
   exec env LEVEL=$level BUILD_ROOT=$build_root ECO_INPUT=$input ECO_OUTPUT=$output \
-    ECO_MODE=$mode openroad -no_init -exit flow/$script >@ stdout 2>@ stderr
+    ECO_MODE=$mode ECO_ROUND=$round openroad -no_init -exit flow/$script >@ stdout 2>@ stderr
 }
 eco_step eco_drc.tcl        6_route.odb  6_0_drc.odb
 eco_step eco_setup.tcl      6_0_drc.odb  6_1_setup.odb
@@ -36,7 +38,16 @@ eco_step eco_hold_revert.tcl 6_1_hold.odb 6_1_swap.odb
 eco_step eco_hold_plan.tcl  6_1_swap.odb 6_1_func_plan.txt func
 eco_step eco_hold_plan.tcl  6_1_swap.odb 6_1_shift_plan.txt shift
 eco_step eco_setup_slack.tcl 6_1_swap.odb 6_1_setup_slack.txt
-eco_step eco_insert.tcl     6_1_swap.odb 6_1_eco.odb
+eco_step eco_insert.tcl     6_1_swap.odb 6_1_insert.odb
+# A second round on the routed delay cells, from a fresh extraction: on
+# pass-11's top the first round's cells and their wiring left three paths
+# from the register port's read_select_q[0] into the round controller's
+# read_value registers at -1.05 to -0.32 ps at FF, which the first plan,
+# made before them, had not listed under the threshold
+eco_step eco_hold_plan.tcl  6_1_insert.odb 6_2_func_plan.txt func 6_2
+eco_step eco_hold_plan.tcl  6_1_insert.odb 6_2_shift_plan.txt shift 6_2
+eco_step eco_setup_slack.tcl 6_1_insert.odb 6_2_setup_slack.txt "" 6_2
+eco_step eco_insert.tcl     6_1_insert.odb 6_1_eco.odb "" 6_2
 
 # ============================================================================
 # Reports

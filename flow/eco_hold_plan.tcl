@@ -7,26 +7,29 @@
 # not see the clk_test tree, and pass-8's top missed shift hold at FF by
 # 0.9 ps on 3 scan paths between bitmap merges after its ECO. The
 # functional session extracts the swapped database's parasitics to
-# 6_1_swap.spef; the shift session and the steps after it read that file.
+# ROUND_swap.spef (ECO_ROUND, 6_1 for the first round of delay cells and
+# 6_2 for the second); the shift session and the steps after it read that
+# file.
 # Each path under the threshold of eco_paths.tcl is written as one line:
 # its slack in ps, its endpoint and the pins along it from the endpoint
 # back, for eco_insert.tcl to choose from. An empty plan is written when no
 # path is under the threshold.
 source flow/common.tcl
 set mode $::env(ECO_MODE)
+set round $::env(ECO_ROUND)
 open_stage $::env(ECO_INPUT) $fast_corner
 set ::clock_tree_built 1
 switch -- $mode {
   func {
     read_flow_constraints
     set_wire_estimates
-    extract_in_session $build_dir/$::env(ECO_INPUT) $build_dir/6_1_swap.spef
+    extract_in_session $build_dir/$::env(ECO_INPUT) $build_dir/${round}_swap.spef
     read_flow_constraints
   }
   shift {
     read_constraints $sdc_shift
     set_wire_estimates
-    read_spef $build_dir/6_1_swap.spef
+    read_spef $build_dir/${round}_swap.spef
   }
   default {
     utl::error FLW 105 "ECO_MODE $mode: func or shift expected"

@@ -4,16 +4,20 @@
 
 # Run by eco.tcl in a session of its own after eco_hold.tcl and the plans,
 # with the fast corner loaded alone, on the swapped database's parasitics
-# (6_1_swap.spef, extracted in a session of its own): in the swap session
+# (ROUND_swap.spef, extracted in a session of its own; ECO_ROUND as for
+# eco_hold_plan.tcl): in the swap session
 # the timer had rebuilt its graph around every swapped cell, and a first
 # trial of this step there stopped on signal 11.
 source flow/common.tcl
+set round $::env(ECO_ROUND)
+# The second round's cells take names of their own
+set name_prefix [expr {$round eq "6_1" ? "eco_hold_" : "eco_hold_${round}_"}]
 open_stage $::env(ECO_INPUT) $fast_corner
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_flow_constraints
 set_wire_estimates
-read_spef $build_dir/6_1_swap.spef
+read_spef $build_dir/${round}_swap.spef
 report_worst_slack -min -digits 1
 set setup_floor [expr {0.5 * $core_period}]
 
@@ -55,18 +59,18 @@ proc read_plan {file} {
   close $channel
   return $lines
 }
-set functional [read_plan $build_dir/6_1_func_plan.txt]
-set shift [read_plan $build_dir/6_1_shift_plan.txt]
+set functional [read_plan $build_dir/${round}_func_plan.txt]
+set shift [read_plan $build_dir/${round}_shift_plan.txt]
 set expanded [concat $functional $shift]
 utl::info FLW 100 "[llength $functional] functional and [llength $shift] shift hold paths under $eco_hold_threshold ps"
 
 set slow_slack {}
-set channel [open $build_dir/6_1_setup_slack.txt]
+set channel [open $build_dir/${round}_setup_slack.txt]
 foreach line [split [read $channel] "\n"] {
   if {[string trim $line] eq ""} continue
   lassign $line name slack
   if {[llength $line] != 2 || ($slack ne "none" && ![string is double -strict $slack])} {
-    utl::error FLW 108 "6_1_setup_slack.txt: line not understood: $line"
+    utl::error FLW 108 "${round}_setup_slack.txt: line not understood: $line"
   }
   dict set slow_slack $name $slack
 }
@@ -76,26 +80,41 @@ set plan {}
 foreach item $expanded {
   lassign $item slack endpoint names
   set count [expr {int(ceil(($hold_margin - $slack) / $cell_delay))}]
+  # A path whose every pin misses the half-period floor at this corner
+  # takes the pin that keeps the cells' own delay here, with the same
+  # spare as at SS, and the slow corner's check: on pass-11's top the hold
+  # path from jn_ready into u_journal_port.out_data_q[58] had no pin over
+  # the floor, while its data pin kept 98.4 ps of setup at SS, and sign-off
+  # found hold at FF missed there by 1.6 ps
   set target ""
-  set best ""
-  foreach name $names {
-    set pin [get_pins -quiet $name]
-    if {$pin eq "" || [get_property $pin direction] ne "input" || [get_property $pin is_clock]} continue
-    # A cell kept from change (the port buffers) keeps its input net too
-    if {[[[sta::sta_to_db_pin $pin] getInst] isDoNotTouch]} continue
-    set setup [get_property $pin slack_max]
-    if {$setup eq "" || $setup < $setup_floor} continue
-    if {![dict exists $slow_slack $name]} {
-      utl::error FLW 109 "$name: not in 6_1_setup_slack.txt"
+  foreach floor [list $setup_floor [expr {$count * $cell_delay + $slow_spare}]] {
+    set best ""
+    foreach name $names {
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [get_property $pin direction] ne "input" || [get_property $pin is_clock]} continue
+      # A cell kept from change (the port buffers) keeps its input net too
+      if {[[[sta::sta_to_db_pin $pin] getInst] isDoNotTouch]} continue
+      set setup [get_property $pin slack_max]
+      if {$setup eq "" || $setup < $floor} continue
+      if {![dict exists $slow_slack $name]} {
+        utl::error FLW 109 "$name: not in ${round}_setup_slack.txt"
+      }
+      set slow [dict get $slow_slack $name]
+      if {$slow eq "none"} {
+        set slow 1e30
+      }
+      if {$slow < $count * $cell_delay_slow + $slow_spare} continue
+      if {$best eq "" || $slow > $best} {
+        set best $slow
+        set target $name
+      }
     }
-    set slow [dict get $slow_slack $name]
-    if {$slow eq "none"} {
-      set slow 1e30
-    }
-    if {$slow < $count * $cell_delay_slow + $slow_spare} continue
-    if {$best eq "" || $slow > $best} {
-      set best $slow
-      set target $name
+    if {$target ne ""} {
+      if {$floor != $setup_floor} {
+        utl::info FLW 132 [format "%s: no pin over half a period of setup at this corner; %s keeps %.1f ps here" \
+          $endpoint $target [get_property [get_pins $target] slack_max]]
+      }
+      break
     }
   }
   if {$target eq ""} {
@@ -130,7 +149,7 @@ if {[dict size $plan]} {
       insert_buffer -load_pins [list $pin] -buffer_cell $delay_cell \
         -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
           [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
-        -buffer_name eco_hold_$inserted
+        -buffer_name $name_prefix$inserted
       $net setDoNotTouch $kept
       incr inserted
     }

@@ -4,7 +4,7 @@
 
 # Run by eco.tcl in a session of its own, with the slow corner loaded alone
 # and the functional constraints read on the swapped database's parasitics
-# (6_1_swap.spef). Every input pin named in the two hold plans is written
+# (ROUND_swap.spef, ECO_ROUND as for eco_hold_plan.tcl). Every input pin named in the two hold plans is written
 # with its setup slack at this corner in ps, one pin a line, for
 # eco_insert.tcl: a delay cell adds about three times the delay at SS that
 # it adds at FF, and pass-9's lane put 43 delay cells at data pins of the
@@ -12,15 +12,16 @@
 # arc at sr_rsp_valid from 418 to 439 ps. A pin whose slack is not known
 # (no constrained path through it) is written as "none".
 source flow/common.tcl
+set round $::env(ECO_ROUND)
 open_stage $::env(ECO_INPUT) $slow_corner
 set ::clock_tree_built 1
 read_flow_constraints
 set_wire_estimates
-read_spef $build_dir/6_1_swap.spef
+read_spef $build_dir/${round}_swap.spef
 report_worst_slack -max -digits 1
 
 set names {}
-foreach plan {6_1_func_plan.txt 6_1_shift_plan.txt} {
+foreach plan [list ${round}_func_plan.txt ${round}_shift_plan.txt] {
   set channel [open $build_dir/$plan]
   foreach line [split [read $channel] "\n"] {
     if {[string trim $line] eq ""} continue
