@@ -9,11 +9,12 @@ The lane kept pass-10's layout: its stages read the same inputs, apart
 from the routed ECO's scripts and the floorplan script, whose changes in
 this pass concern the top alone. ``flow/floorplan.tcl`` was run again on
 the lane by make and wrote a database identical byte for byte to
-pass-10's; the lane's ECO was run again with the scripts of commit
-``c80ae76`` at 4 threads in a scratch folder (``LEVEL=snap_lane openroad
-flow/eco.tcl``), found no failing setup path for ``eco_setup_cells.tcl``
-and wrote a database identical byte for byte to pass-10's
-``6_1_eco.odb``, so make was given ``-o build/snap_lane/6_1_eco.odb`` for
+pass-10's; the lane's ECO was run again with the scripts of commits
+``c80ae76`` and ``456db4f`` at 4 threads in a scratch folder
+(``LEVEL=snap_lane openroad flow/eco.tcl``): it found no failing setup
+path for ``eco_setup_cells.tcl``, no hold path under the threshold in
+the second round of delay cells, and wrote a database identical byte for
+byte to pass-10's ``6_1_eco.odb`` each time, so make was given ``-o build/snap_lane/6_1_eco.odb`` for
 the top's stages. The
 lane's views were written again (``make abstract-lane NUM_THREADS=4``).
 The top was built from synthesis: ``make NUM_THREADS=8 grt-top``, then
@@ -85,3 +86,111 @@ Figures at SS are with 5% OCV and setup uncertainty 3% of the period.
        lanes' scan flops check setup at SI whatever SE holds, so only
        flat timing needs it; the bench assertion ``scan_en_low_in_func``
        stands for it.
+
+3 Lane
+======
+
+The lane's layout, final database and sign-off (**SIGNOFF PASS**, 27
+checks, setup +4.6 ps, hold +4.1 ps) are pass-10's (runs/pass-10.rst,
+section 3). Its views changed (section 2): the view of SS now gives
+``sg_ready`` a setup check of 180.9 ps (fall) at a 5 ps edge and 197.2 ps
+at 80 ps, where write_timing_model's scalar read 147.5 ps, and the
+divided-clock checks rose by about 18 ps with the variation (``wd_valid[1]``
+setup rise at 5 ps: -119.5 ps, pass-10 -137.8 ps).
+
+With pass-10's routed top, ``make check-lane-views`` at SS
+(``LANE_VIEW_CORNERS=SS``, the pass-10 netlists and SPEF, the new views)
+compared 7,248 lane pins and passed: the view's slack less flat slack lay
+within -12.2 and +13.4 ps at the inputs, +9.4 ps (setup) and +24.9 ps
+(hold) at the outputs, and -0.2 ps at the resets. ``sg_ready`` of u_lane0
+read -10.8 ps by the view against -4.7 ps flat (plain constraints, no
+uncertainty). The first such run, which read each north pin's slack from
+the pins' slack properties, failed at 1,017 pins; the flat property read
+37 ps above the worst path through the pin, and the script now enumerates
+paths. The flat session took 80 minutes at 4 threads, most of it in the
+north pins' 14,900 path searches (3,728 pins, four each).
+
+4 Top
+=====
+
+4.1 Flow figures
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - WNS at SS (ps)
+     - pass-10
+   * - placement with scan
+     - 45,452
+     - -28.7, 65 endpoints (``u_round.ctl_abort_q[7]``, and ``jn_ready``
+       at -14.5 ps through 5 stages)
+     - +6.3 (45,493 cells)
+   * - clock tree, SS repair
+     - 48,377
+     - +4.3
+     - +2.1 (48,756)
+   * - hold repair at TT, then FF
+     - 52,475 (+1,956, +2,142)
+     - met
+     - 53,013 (+1,957, +2,300)
+   * - global route, repair and slew buffers
+     - 55,250
+     - -53.7, 478 endpoints
+     - -32.2, 610 endpoints (55,768)
+
+Global routing cleared its overflow in 13 extra iterations (pass-10: 50)
+in 16 minutes, and gave up the clock rule of ``clknet_0_core_clock`` and
+``clknet_1_1_0_core_clock`` (GRT-0273); its final congestion is 12.8% in
+all (M2 15.9%, M3 16.7%), with no overflow. Its repair started at -336.2
+ps on 1,242 endpoints and ended at +0.2 ps on its own estimates; after
+the incremental route and the slew buffers (729 nets, then 43) the stage
+read -53.7 ps. The worst path, from ``u_port0.beat_valid_q_reg`` into the
+collection tree's ``u_pair0.out_payload_q[79]``, runs through three BUFx2
+in series that each drive 24 loads (30 fF, edges of 165 to 241 ps); on the
+stage's final estimates, sizing up each cell with an edge over 60 ps on
+the failing paths (196 cells, a probe on ``5_2_grt.odb``) took WNS to
++0.7 ps. ``jn_ready``, now in the middle of its row, read -25.8 ps through
+6 stages (pass-10: -31.2 ps through 14), and the view's tabled checks
+made ``u_lane1/sg_ready`` visible at the top (-36.9 ps). The pass went on
+to detailed routing at -53.7 ps, with the sizing in the routed ECO
+(``eco_setup_cells.tcl``), since a change to the global-route stage would
+have routed again from it.
+
+Detailed routing ended with no violation after 5 iterations in 33
+minutes at 12 threads (pass-10: 16 iterations, 63 minutes). A first
+routing run was ended by the kernel's out-of-memory killer ten minutes
+in, while a trial of the ECO step ran beside it (two detailed routers of
+26 to 28 GB each on 47 GB); it was started again alone.
+
+4.2 ECO
+-------
+
+The first ECO run (scripts of commit ``4e7b782``) read -82.2 ps at SS on
+320 endpoints on the routed extraction (pass-10: -83.9 ps on 425). Two
+rounds of like-footprint swaps (552 and 53 cells, and 2 drivers of nets
+over the slew limit) brought setup to +2.6 ps, so ``eco_setup_cells.tcl``
+found no failing path and changed nothing; the weak BUFx2 drivers of
+global route had taken their SLVT twins. The hold steps swapped 48 cells
+for slower twins (none taken back at SS), planned 47 functional and 49
+shift paths under 3.0 ps at FF, and routed 73 delay cells at 66 pins; one
+endpoint, ``u_journal_port.out_data_q[58]`` from ``jn_ready`` (-1.6 ps),
+had no pin over half a period of FF setup. The ECO ended at +3.0 ps of
+setup at SS; 55,323 cells, 9.7% SLVT.
+
+A full sign-off of that layout (``signoff run signoff/snap_top.toml -j 8
+--record``) met setup in every mode and corner and missed hold at FF by
+1.6 ps on 4 endpoints in the functional mode (the journal register above,
+and ``u_round.read_value_q[6]``, ``[3]`` and ``[7]`` from
+``u_register_port.read_select_q[0]`` at -1.0, -1.0 and -0.3 ps) and by
+1.0 ps on one in the shift mode. The flow's own extraction of the ECO's
+database gave the same four slacks to 0.05 ps, so the misses are the
+ECO's own: the three ``read_value`` paths were above the threshold when
+the plan was made and fell under it with the first round's cells and
+wiring. The ECO was changed (commit ``456db4f``: a second round of plans
+and delay cells on a fresh extraction of the first round's database, and
+a fallback pin for a path that has none over half a period of FF setup)
+and run again from the routed database; that sign-off run's record was
+replaced by the next.
