@@ -180,8 +180,10 @@ endpoint, ``u_journal_port.out_data_q[58]`` from ``jn_ready`` (-1.6 ps),
 had no pin over half a period of FF setup. The ECO ended at +3.0 ps of
 setup at SS; 55,323 cells, 9.7% SLVT.
 
-A full sign-off of that layout (``signoff run signoff/snap_top.toml -j 8
---record``) met setup in every mode and corner and missed hold at FF by
+A sign-off run of that layout (``signoff run signoff/snap_top.toml -j 8
+--record``), which stopped after 16 of its checks when the process group
+that had started it was ended with a check-lane-views run (no verdict, no
+record), met setup in every mode and corner and missed hold at FF by
 1.6 ps on 4 endpoints in the functional mode (the journal register above,
 and ``u_round.read_value_q[6]``, ``[3]`` and ``[7]`` from
 ``u_register_port.read_select_q[0]`` at -1.0, -1.0 and -0.3 ps) and by
@@ -192,5 +194,7 @@ the plan was made and fell under it with the first round's cells and
 wiring. The ECO was changed (commit ``456db4f``: a second round of plans
 and delay cells on a fresh extraction of the first round's database, and
 a fallback pin for a path that has none over half a period of FF setup)
-and run again from the routed database; that sign-off run's record was
-replaced by the next.
+and run again from the routed database. The checks that the stopped run
+passed (lock, size, placement, structure, design, grid, bench, equiv,
+crossings, coverage, parasitics, electrical, corners, lvs) were run again
+in the next.
