@@ -119,6 +119,11 @@ proc clock_family {clock} {
 }
 
 step "clock arrivals"
+# The arrivals are read from the timer's vertices, which no report has
+# brought up to date since the last constraint: with flat timing's own cut
+# from scan_in, the last command of flat_timing.tcl, the clk_core pin read
+# no arrival at all
+sta::find_timing -full_update
 set origin_pin [sta::find_pin clk_core]
 if {$origin_pin eq "NULL" || $origin_pin eq "" || [sta::find_clock clk_core] eq "NULL"} {
   error "flat insertion: no clock clk_core at a block pin clk_core"
