@@ -198,3 +198,62 @@ and run again from the routed database. The checks that the stopped run
 passed (lock, size, placement, structure, design, grid, bench, equiv,
 crossings, coverage, parasitics, electrical, corners, lvs) were run again
 in the next.
+
+The second ECO run (commit ``456db4f``) repeated the first to its first
+round of delay cells, where the fallback put the journal path's cell at
+``_61874_/A2`` (261.5 ps of setup at FF, 180.0 ps at SS), for 74 delay
+cells at 67 pins. The second round's plan, on a fresh extraction of that
+database, held 9 functional paths and no shift path under 3.0 ps at FF,
+and took 6 delay cells at 6 pins, among them ``_54620_/A1`` on the
+``read_value`` paths. Both rounds routed clean. The ECO ended at +3.0 ps
+of setup at SS, and the flow's extraction gave hold at FF in the
+functional mode +2.8 ps at worst (``read_value_q[6]``: +21.3 ps, the
+journal register: +26.7 ps). The final top holds 55,330 cells, 9.7%
+SLVT. The second round's routing log and violation report take the first
+round's file names (``reports/eco/detailed_route_hold_0.log``,
+``drc_hold.rpt``), so the first round's are overwritten; a weakness of
+``eco_insert.tcl`` to be mended with the next change to the ECO.
+
+4.3 Top checks
+--------------
+
+``make checks-top DATABASE=build/snap_top/6_final.odb`` passed
+utilization, outline, threshold share and the four-state simulation; its
+clock-tree check (placement parasitics, SS) read the ``clk_core`` sinks to
+582.6 ps at ``u_journal_buffer.u_journal2.u_macro`` (595; pass-10: 598.8
+ps) and the core tree's spread at 84.0 ps, from
+``u_bitmap1.u_merge.g_bank[1].write_mask_q[20]`` at 498.6 ps to that
+memory (80; pass-10: 104.6 ps). The row stays pending.
+
+5 Flat timing, insertion and crossings
+======================================
+
+``make flat`` with both levels' final SPEF (pass-11's top, pass-10's
+lane): 1 of 116 rows misses (pass-10: 3). Setup and hold meet in every
+group, crossing and lane interface of both modes at SS and FF: the
+``sg_ready`` paths into u_lane0 and u_lane7 (pass-10: -29.7 and -21.4 ps)
+and the ``jn_ready`` paths (pass-10: -17.0 ps) meet, and hold at FF is
++2.8 ps at worst. The miss is the skew of the top's ``clk_half`` to
+``clk_core`` crossing at FF, 97.1 ps against 80 (48.5 ps at SS; setup
++151.4 ps, hold +2.8 ps): the ``clk_half`` registers of the register port
+sit behind the divider's chain of eight BUFx4 balance buffers, whose
+delay scales between the corners otherwise than the ``clk_core`` tree's.
+
+``make insertion`` stopped on its first run: flat timing's own cut from
+``scan_in`` had become the last constraint before the clock arrivals were
+read from the timer's vertices, and no report had brought them up to
+date, so the ``clk_core`` pin read no arrival. ``scripts/flat_insertion.tcl``
+now updates the timer first (commit ``3bd48a1``); on pass-10's layout it
+gives pass-10's figures again (258 top sinks over 595 ps, 626.0 ps). On
+pass-11's layout lanes 0 to 3 meet 595 ps at their ``clk_core`` sinks (to
+585.0 ps) and every lane meets 715 ps at its divided sinks (to 625.0 ps),
+but lanes 4 to 7 reach 609.5 to 614.1 ps: the trunk to their pins takes
+314.6 to 318.5 ps against 289.8 to 290.5 ps to lanes 0 to 3 (budget 250,
+pin spread 28.7 ps against 20; pass-10: 288.5 to 299.6 ps, spread 11.0
+ps). The top has 1,325 of its 12,496 ``clk_core`` sinks over 595 ps, to
+629.6 ps at ``u_journal_buffer.u_journal2`` (pass-10: 258, 626.0 ps). The
+row stays pending.
+
+The crossing report (``doc/crossing_report.rst``, ``make
+crossing-report`` from pass-11's flat summary, commit ``456db4f``) has 50
+rows; setup and hold meet at all of them, skew misses at the one above.
