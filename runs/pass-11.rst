@@ -232,8 +232,8 @@ memory (80; pass-10: 104.6 ps). The row stays pending.
 lane): 1 of 116 rows misses (pass-10: 3). Setup and hold meet in every
 group, crossing and lane interface of both modes at SS and FF: the
 ``sg_ready`` paths into u_lane0 and u_lane7 (pass-10: -29.7 and -21.4 ps)
-and the ``jn_ready`` paths (pass-10: -17.0 ps) meet, and hold at FF is
-+2.8 ps at worst. The miss is the skew of the top's ``clk_half`` to
+and the ``jn_ready`` paths (pass-10: -17.0 ps) meet; the ``clk_core``
+group reads +3.0 ps of setup at SS and +1.4 ps of hold at FF at worst. The miss is the skew of the top's ``clk_half`` to
 ``clk_core`` crossing at FF, 97.1 ps against 80 (48.5 ps at SS; setup
 +151.4 ps, hold +2.8 ps): the ``clk_half`` registers of the register port
 sit behind the divider's chain of eight BUFx4 balance buffers, whose
