@@ -257,3 +257,33 @@ row stays pending.
 The crossing report (``doc/crossing_report.rst``, ``make
 crossing-report`` from pass-11's flat summary, commit ``456db4f``) has 50
 rows; setup and hold meet at all of them, skew misses at the one above.
+
+7 Next pass
+===========
+
+1. The clock insertion (``flat_insertion``): the trunk to lanes 4 to 7
+   took 314.6 to 318.5 ps in pass-11 against 289.8 to 290.5 ps to lanes 0
+   to 3 (pass-10: 288.5 to 299.6 ps); read the east spine's buffers and
+   wires in ``flow/clock_spine.tcl``'s placement and the route, and the
+   journal memories' late clocks (629.6 ps).
+2. The skew of the top's ``clk_half`` to ``clk_core`` crossing at FF
+   (97.1 ps, 48.5 ps at SS): the divider's branch reaches the register
+   port through eight BUFx4 balance buffers and a DFFHQNx1 RVT flop, whose
+   delay scales between the corners otherwise than the ``clk_core`` tree's
+   BUFx12 and BUFx8 stages; balance that branch with the tree's own cells.
+3. The top's tree spread (84.0 ps against 80).
+4. Global route: the repair read +0.2 ps on its own estimates and the stage
+   -53.7 ps after the incremental route; size the weak drivers on the
+   stage's final estimates, as the probe on ``5_2_grt.odb`` did, before
+   detailed routing.
+5. ``eco_insert.tcl``: name its routing log and reports by round.
+6. The lane's divided roots (``snap_lane.check_clock_tree``), and issue 10's
+   release once both levels are signed off.
+
+8 Continuous integration
+========================
+
+``.ci/run`` in a fresh clone of commit ``db55309`` (``env -i`` with PATH,
+FLOW_HOME and PDK_ROOT, an empty HOME, ``SIGNOFF_JOBS=4``) passed, rc 0.
+Later commits change records, the pending file, the crossing report and
+``scripts/flat_insertion.tcl``, which CI does not run.

@@ -14,25 +14,23 @@ register port, with 21 SRAM macros.
 
 ![snap_lane after routing, pass-7](doc/images/snap_lane_route.png)
 
-The block is **not signed off**. In the tenth pass (run pass-10) both
-levels were built again from synthesis in an empty build folder, with the
-routed ECO choosing its delay cells' pins by setup at SS, a 60 ps
-allowance for the top's port buffer at the lane's state-read inputs, and
-lane views whose divided-pin checks are tables over the input slew
-(commit 0bdaeda), and an ECO step that takes back hold swaps which cost
-setup at SS (commit d52db7b). The lane is **SIGNOFF PASS** (27 checks,
-setup +4.6 ps, hold +4.1 ps). The top's full sign-off (`signoff run
-signoff/snap_top.toml -j 8 --record`) ends **SIGNOFF FAIL**: 27 checks
-pass (drc, lvs, routing, IR drop, clocks and the function checks among
-them), slack is open, and the exceptions check fails on the functional
-setup cut from `scan_in` that pass-9 added, which matches no path in the
-top's timing by the lane views (now a pending row). Hold meets in every
-mode and corner (+1.2 ps; pass-8: -22.4 ps at FF), and setup misses by
-16.2 ps at SS on 48 registers of the journal port behind the input
-`jn_ready`. Flat timing misses 3 of 116 rows (func setup at
-SS; pass-8: 9); the lane views now agree with flat timing at SS and FF
-(`make check-lane-views` passes). Each open item is listed in
-`signoff/pending` with its cause (`runs/pass-10.rst`). The RTL is frozen at commit c6ea8c0, with two
+The block is **not signed off** as a whole: both levels' sign-off runs
+are described below, and flat timing and the clock insertion are still
+open. In the eleventh pass (run pass-11) the lane kept pass-10's layout
+and got new timing views, whose input checks are tables over the slew
+with the lane's 5% variation at every data pin, the `clk_core` pins
+included (commits ee9c533, 107d03f); the top was built again from
+synthesis with `jn_ready` in the middle of its pin row and a routed ECO
+that sizes up weak drivers, takes out short repeaters and places delay
+cells in two rounds (commits fa85d9a, 38278ce, 456db4f). The lane is
+**SIGNOFF PASS** (pass-10: 27 checks, setup +4.6 ps, hold +4.1 ps). The
+top's full sign-off (`signoff run signoff/snap_top.toml -j 8 --record`)
+ends **TOP_VERDICT**. Flat timing misses 1 of 116 rows (pass-10: 3): the
+skew of the top's `clk_half` to `clk_core` crossing at FF, 97.1 ps against
+80; setup and hold meet everywhere in both modes. The clock insertion
+misses 595 ps at lanes 4 to 7 and at 1,325 of the top's sinks. Each open
+item is listed in `signoff/pending` with its cause (`runs/pass-11.rst`).
+The RTL is frozen at commit c6ea8c0, with two
 changes after the freeze (commit 6dda098 for the top's long paths, and
 commit 419b83a, which makes the two clock cells that the RTL
 instantiates SLVT; specification section 10.2.1).
