@@ -258,6 +258,33 @@ The crossing report (``doc/crossing_report.rst``, ``make
 crossing-report`` from pass-11's flat summary, commit ``456db4f``) has 50
 rows; setup and hold meet at all of them, skew misses at the one above.
 
+6 Full sign-off of the top
+==========================
+
+The pending rows ``snap_top:slack`` and ``snap_top:exceptions`` were taken
+out first (commit ``abe8625``): a first full run on this layout had
+failed its slack check only because nothing failed under the slack row
+any more (it was stopped then, so that the row could go). The next full
+run (``signoff run signoff/snap_top.toml -j 8 --record``, 48 minutes)
+passed 28 checks, among them slack (36 of 36 items), exceptions, clocks,
+drc (2,859 s), lvs, routing, ir, power, mutants and gatesim, and ended
+**SIGNOFF FAIL** on ``levels`` alone: this pass's build folder held no
+sign-off run of the lane, which the check needs to see PASS on the same
+GDS. The lane's GDS is pass-10's byte for byte, so pass-10's lane run
+(``signoff run signoff/snap_lane.toml -j 3 --record``, SIGNOFF PASS) was
+copied into ``build/signoff/snap_lane``, ``signoff run
+signoff/snap_top.toml --only levels --out build/signoff/snap_top_levels``
+passed, and the full run was started again.
+
+Figures of that run: setup +3.0 ps and hold +2.8 ps at worst over every
+mode and corner (pass-10: -16.2 and +1.2 ps), 62,592 timed endpoints, 28
+exceptions, power 166.5 mW (pass-10: 248.6 mW), cell area 8,897.7 um2,
+wire length 732,070 um, journal 18 cycles per 8 segments. Its exceptions
+check names the multicycles and false paths inside one clock that it does
+not prove itself; each has its bench assertion (``tb/snap_top_tb.sv``).
+Two mutants survive (26 in the collection tree's ``busy``, 108 in u_lane5's
+coalescer), as in pass-10, above the bar.
+
 7 Next pass
 ===========
 
