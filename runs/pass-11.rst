@@ -280,10 +280,11 @@ Figures of that run: setup +3.0 ps and hold +2.8 ps at worst over every
 mode and corner (pass-10: -16.2 and +1.2 ps), 62,592 timed endpoints, 28
 exceptions, power 166.5 mW (pass-10: 248.6 mW), cell area 8,897.7 um2,
 wire length 732,070 um, journal 18 cycles per 8 segments. Its exceptions
-check names the multicycles and false paths inside one clock that it does
-not prove itself; each has its bench assertion (``tb/snap_top_tb.sv``).
-Two mutants survive (26 in the collection tree's ``busy``, 108 in u_lane5's
-coalescer), as in pass-10, above the bar.
+check lists the multicycles at the lane pins (lines 106 to 116 of
+``constraints/snap_top.func.sdc``) as not proved by sign-off; the
+constraints name the bench's assertion that stands for them. The mutants
+check passed with two survivors named (26, in the collection tree's
+``busy``; 108, in u_lane5's coalescer).
 
 7 Next pass
 ===========
