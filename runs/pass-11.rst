@@ -254,6 +254,15 @@ ps). The top has 1,325 of its 12,496 ``clk_core`` sinks over 595 ps, to
 629.6 ps at ``u_journal_buffer.u_journal2`` (pass-10: 258, 626.0 ps). The
 row stays pending.
 
+``make -j 2 check-lane-views`` on pass-11's layout passed at SS and FF,
+7,248 lane pins each: the view's slack less flat slack lay within -12.9 and
++14.0 ps at the inputs, +9.4 ps (setup) and +24.8 ps (hold) at the outputs
+and -0.2 to +0.2 ps at the resets at SS, and within -6.9 and +11.6 ps at
+FF. Its failing cases (``make check-lane-views-test``, the new one with
+write_timing_model's scalar at ``sg_ready``) were started with the flat
+run's ``flat_SS.txt`` copied into their folders and had not ended when
+this record was written.
+
 The crossing report (``doc/crossing_report.rst``, ``make
 crossing-report`` from pass-11's flat summary, commit ``456db4f``) has 50
 rows; setup and hold meet at all of them, skew misses at the one above.
@@ -276,10 +285,21 @@ copied into ``build/signoff/snap_lane``, ``signoff run
 signoff/snap_top.toml --only levels --out build/signoff/snap_top_levels``
 passed, and the full run was started again.
 
-Figures of that run: setup +3.0 ps and hold +2.8 ps at worst over every
-mode and corner (pass-10: -16.2 and +1.2 ps), 62,592 timed endpoints, 28
-exceptions, power 166.5 mW (pass-10: 248.6 mW), cell area 8,897.7 um2,
-wire length 732,070 um, journal 18 cycles per 8 segments. Its exceptions
+The third full run (``signoff run signoff/snap_top.toml -j 8 --record``,
+54 minutes, drc 3,250 s) ended **SIGNOFF PASS**, 29 checks passed (not
+applicable: frozen, antenna, rebuilt, faults, record):
+
+.. code-block:: text
+
+   setup_slack_ns=0.002974 hold_slack_ns=0.002816 cell_area_um2=8897.7
+   power_mw=248.48 wire_length_um=7.3207e+05 die_area_um2=1.2368e+05
+   SIGNOFF PASS snap_top: 29 passed
+
+Setup +3.0 ps and hold +2.8 ps at worst over every mode and corner
+(pass-10: -16.2 and +1.2 ps), static IR drop 1.91% on VDD (13.4 mV at
+u_lane2) and 1.83% on VSS (12.8 mV), power 248.5 mW, 62,592 timed
+endpoints and 28 exceptions (the second run had read a power of
+166.5 mW). Its exceptions
 check lists the multicycles at the lane pins (lines 106 to 116 of
 ``constraints/snap_top.func.sdc``) as not proved by sign-off; the
 constraints name the bench's assertion that stands for them. The mutants
