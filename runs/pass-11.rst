@@ -260,8 +260,11 @@ row stays pending.
 and -0.2 to +0.2 ps at the resets at SS, and within -6.9 and +11.6 ps at
 FF. Its failing cases (``make check-lane-views-test``, the new one with
 write_timing_model's scalar at ``sg_ready``) were started with the flat
-run's ``flat_SS.txt`` copied into their folders and had not ended when
-this record was written.
+run's ``flat_SS.txt`` copied into their folders, and stopped unfinished:
+the target's inner make, which does not inherit ``-o``, began the lane's
+ECO again (its stamp lists the changed ECO scripts), and the session had
+no time left for it. Neither case was seen to fail in this pass; the
+lane's ``6_1_eco.odb`` was left untouched (compared with pass-10's).
 
 The crossing report (``doc/crossing_report.rst``, ``make
 crossing-report`` from pass-11's flat summary, commit ``456db4f``) has 50

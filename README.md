@@ -120,9 +120,10 @@ What is open is listed in `signoff/pending` and in `runs/pass-11.rst`
 - The top's `clk_core` tree: spread 84.0 ps against 80 on placement
   parasitics (`check_clock_tree`; its sinks now meet 595 ps); the lane's
   divided roots at 179.2 and 209.1 ps against 120.
-- The new failing case of `make check-lane-views`
-  (`tests/cases/lane_view_ideal_edge.py`) had not ended when the records
-  were written; the check itself passes on pass-11's layout at SS and FF.
+- The failing cases of `make check-lane-views`, among them the new one
+  (`tests/cases/lane_view_ideal_edge.py`), were not seen to fail in
+  pass-11: the run was stopped unfinished (`runs/pass-11.rst`, section 5).
+  The check itself passes on pass-11's layout at SS and FF.
 - The locked planned sizes are twice the specification's estimates
   (`locked_cells_estimate`).
 
