@@ -164,14 +164,23 @@ proc build_clock_spine {port block_pins local_pins y} {
     lappend run [expr {$root_x + ($centre - $root_x) * $step / double($steps)}]
   }
 
-  # Nearby pins on the nearest buffer of the run, each behind a tap buffer
-  # of its own: a register's clock pin on a run net would make it a leaf
-  # net, which the estimates and the global router treat as signal wire
+  # Nearby pins on the nearest buffer of the run, or on the buffer of the
+  # pin that spine_shared_taps names, each behind a tap buffer of its own:
+  # a register's clock pin on a run net would make it a leaf net, which
+  # the estimates and the global router treat as signal wire. The tap
+  # stands beside its run buffer, spine_tap_rows rows off the run, so that
+  # the run's nets stay straight lines: with the tap at its pin, pass-11's
+  # router took the centre net's east half through the tap of u_core_mux,
+  # 30 um north of the run, and the trunk to lanes 4 to 7 came 24 ps later
+  # than to lanes 0 to 3.
+  global spine_shared_taps spine_tap_rows
+  set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+  set tap_offset [expr {[dict get $spine_tap_rows $port] * $row_height}]
+  set steps_of [dict create]
   set nearby [dict create]
   foreach pin [get_pins $local_pins] {
     lassign [pin_centre $pin] x0 y0
     set name [get_full_name $pin]
-    set pin [spine_buffer $port $spine_tap $x0 $y0 [list $pin]]
     set best 0
     set best_distance 1e18
     for {set step 0} {$step <= $steps} {incr step} {
@@ -182,6 +191,18 @@ proc build_clock_spine {port block_pins local_pins y} {
         set best $step
       }
     }
+    if {[dict exists $spine_shared_taps $name]} {
+      set other [dict get $spine_shared_taps $name]
+      if {![dict exists $steps_of $other]} {
+        utl::error FLW 26 "$name shares the run buffer of $other, which the spine has not placed before it"
+      }
+      set best [dict get $steps_of $other]
+      set y_run [expr {$best ? $y : $root_y}]
+      set best_distance [expr {abs([lindex $run $best] - $x0) + abs($y_run - $y0)}]
+    }
+    dict set steps_of $name $best
+    set y_run [expr {$best ? $y : $root_y}]
+    set pin [spine_buffer $port $spine_tap [lindex $run $best] [expr {$y_run + $tap_offset}] [list $pin]]
     dict lappend nearby $best $pin
     utl::info FLW 22 [format "%s on the %s run's buffer %d, %.1f um away" \
       $name $port $best $best_distance]

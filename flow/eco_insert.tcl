@@ -173,10 +173,10 @@ if {[dict size $plan]} {
     }
   }
   global_route -end_incremental -resistance_aware -allow_congestion \
-    -congestion_report_file [report_file eco congestion_hold.rpt]
-  set left [eco_detailed_route [report_file eco drc_hold.rpt] detailed_route_hold]
+    -congestion_report_file [report_file eco congestion_hold_$round.rpt]
+  set left [eco_detailed_route [report_file eco drc_hold_$round.rpt] detailed_route_hold_$round]
   if {$left > 0} {
-    utl::warn FLW 96 "$left routing violations left after the delay cells were routed ([report_file eco drc_hold.rpt])"
+    utl::warn FLW 96 "$left routing violations left after the delay cells were routed ([report_file eco drc_hold_$round.rpt])"
   }
   filler_placement $fill_cells
   global_connect

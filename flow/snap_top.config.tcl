@@ -282,6 +282,22 @@ set clock_spines {
   clk_core {u_lane*/clk_core} {u_core_mux.u_cell/B2 u_divider.half_q_reg/CLK} 112.05
   clk_test {u_lane*/clk_test} {u_core_mux.u_cell/A2 u_half_mux.u_cell/A2}     112.86
 }
+# Each tap buffer stands beside its run buffer, this many rows off the run
+# (away from the other spine), and drives the wire to its pin itself
+set spine_tap_rows {clk_core -1 clk_test 1}
+# The divider takes its clock from the run buffer that feeds the core
+# tree's mux, not from the run buffer nearest to it, and the half tree's
+# test input likewise. From the run's first buffer (pass-11) the divider's
+# clock had 173 ps of spine fewer in common with the core tree and eight
+# BUFx4 delay buffers in their place: a chain of cells with no wire, whose
+# delay shrinks more at FF than the core tree's wire-laden stages, and the
+# top's clk_half to clk_core crossing read 48.5 ps of skew at SS and 97.1
+# ps at FF (80). Sharing the spine leaves only the branches below the
+# centre to differ.
+set spine_shared_taps {
+  u_divider.half_q_reg/CLK u_core_mux.u_cell/B2
+  u_half_mux.u_cell/A2     u_core_mux.u_cell/A2
+}
 
 # The divided tree is delayed ahead of its divider's clock pin, not after
 # the divider: the divider's phase outputs are data into the clk_core
