@@ -10,6 +10,47 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
 # ============================================================================
+# Divided clock cells
+# ============================================================================
+
+# Cells on a divided clock's path take the masters that the level names:
+# by instance, or as the driver of a pin. Legalized with the macro pins
+# below.
+if {[info exists clock_path_masters]} {
+  foreach {pattern master} $clock_path_masters {
+    set cells [get_cells -quiet $pattern]
+    if {![llength $cells]} {
+      utl::error FLW 72 "clock_path_masters: $pattern matches no cell"
+    }
+    foreach cell $cells {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      utl::info FLW 70 "[get_full_name $cell] is now $master"
+    }
+  }
+}
+if {[info exists clock_path_driver_masters]} {
+  foreach {pattern master} $clock_path_driver_masters {
+    set pins [get_pins -quiet $pattern]
+    if {![llength $pins]} {
+      utl::error FLW 72 "clock_path_driver_masters: $pattern matches no pin"
+    }
+    foreach pin $pins {
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        utl::error FLW 73 "clock_path_driver_masters: [get_full_name $pin] has no single driver"
+      }
+      set cell [get_cells -of_objects $driver]
+      set old  [get_property [get_lib_cells -of_objects $cell] name]
+      if {[regsub {x[0-9p]+_.*$} $old {}] ne [regsub {x[0-9p]+_.*$} $master {}]} {
+        utl::error FLW 74 "clock_path_driver_masters: [get_full_name $cell] is $old, not a $master"
+      }
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      utl::info FLW 70 "[get_full_name $cell], driver of [get_full_name $pin], is now $master"
+    }
+  }
+}
+
+# ============================================================================
 # Macro clock pins
 # ============================================================================
 

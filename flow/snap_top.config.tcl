@@ -320,6 +320,13 @@ set test_clock_pairs {
   u_half_mux.u_cell/B2 u_half_mux.u_cell/A2
 }
 set clock_source_pins   {u_*_buffer.u_cell/A u_divider.*_q_reg/QN}
+
+# Synthesis gives the divider flop and the inverter behind it RVT at x1:
+# 166 ps from the divider's clock to the inverter's output at SS in
+# pass-11, a delay that shrinks more at FF than the SLVT clock tree's.
+# Both take SLVT cells of greater drive once the trees are built.
+set clock_path_masters        {u_divider.half_q_reg DFFHQNx3_ASAP7_75t_SL}
+set clock_path_driver_masters {u_half_buffer.u_cell/A INVx3_ASAP7_75t_SL}
 set detached_clock_pins {u_bitmap*.u_bank*.u_macro/clk u_journal_buffer.u_*.u_macro/clk}
 
 # The memories' clock pins hang on the register tree's leaves after the
