@@ -11,6 +11,15 @@ BUILD       ?= build
 export NUM_THREADS
 export BUILD_ROOT := $(BUILD)
 
+# Thread counts of the flow's stages, pinned by level so that a rebuild
+# repeats the recorded layouts: the top's routing stages ran at 12, every
+# other stage at 8. NUM_THREADS sets the other tools' count.
+LANE_THREADS      ?= 8
+TOP_THREADS       ?= 8
+TOP_ROUTE_THREADS ?= 12
+ROUTE_STAGES      := route eco final
+stage_threads = $(if $(filter snap_lane,$(1)),$(LANE_THREADS),$(if $(filter $(ROUTE_STAGES),$(2)),$(TOP_ROUTE_THREADS),$(TOP_THREADS)))
+
 .DELETE_ON_ERROR:
 .PHONY: FORCE
 
@@ -90,7 +99,7 @@ endef
 define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "$(1): $(3)"
-	@LEVEL=$(1) $(2) $(3) > $(BUILD)/$(1)/logs/$(4).log 2>&1 \
+	@LEVEL=$(1) NUM_THREADS=$(call stage_threads,$(1),$(4)) $(2) $(3) > $(BUILD)/$(1)/logs/$(4).log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$(1)/logs/$(4).log; exit 1; }
 endef
 

@@ -6,10 +6,12 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: signoff signoff-lane signoff-top own-checks
 
+LANE_SIGNOFF_JOBS ?= 4
+
 # Each level is rebuilt from its sources, then judged; the lane first, since
 # the top's check of levels reads the lane's verdict
 signoff-lane: $(BUILD)/snap_lane/6_final.gds
-	$(SIGNOFF) run signoff/snap_lane.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/snap_lane.toml -j $(LANE_SIGNOFF_JOBS)
 
 signoff-top: $(BUILD)/snap_top/6_final.gds
 	$(SIGNOFF) run signoff/snap_top.toml -j $(SIGNOFF_JOBS)
@@ -22,7 +24,10 @@ own-checks:
 	$(MAKE) flat FLAT_LANE_SPEF=$(BUILD)/snap_lane/6_final.spef FLAT_TOP_SPEF=$(BUILD)/snap_top/6_final.spef
 	$(MAKE) insertion FLAT_LANE_SPEF=$(BUILD)/snap_lane/6_final.spef FLAT_TOP_SPEF=$(BUILD)/snap_top/6_final.spef
 
+# The lane's sign-off runs beside the top's build, which needs only the
+# lane's views
 signoff:
-	$(MAKE) signoff-lane
+	$(MAKE) $(BUILD)/snap_lane/6_final.gds $(LANE_VIEWS)
+	$(MAKE) -j 2 signoff-lane $(BUILD)/snap_top/6_final.gds
 	$(MAKE) signoff-top
 	$(MAKE) own-checks
