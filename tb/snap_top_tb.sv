@@ -2325,17 +2325,24 @@ module snap_top_tb;
     // edge that the stall allows, into words 0 and 1. The scan reads those
     // words first, so it must not start before the report limit has passed
     // and the masks are in the bitmap. The start takes each phase of clk_qtr.
+    // The masks of a step leave the lane one a cycle, the first write's
+    // first, so the last four rounds put the second write into word 0, where
+    // the scan has the least margin.
     static task late_report_closing();
       int segments [LANES][2];
       traffic_on = 1'b0;
       wait_cycles(64);
       run_round(1'b1, SHORT_ROUND);
-      for (int offset = 0; offset < 4; offset++) begin
+      for (int trial = 0; trial < 8; trial++) begin
+        int offset;
+        int first_word;
+        offset = trial % 4;
+        first_word = trial / 4;
         wait_cycles(64);
         for (int lane = 0; lane < LANES; lane++) begin
           oneshot_valid[lane] = 2'b11;
-          oneshot_addr0[lane] = {8'(0), 6'(7 * lane + offset), 3'(random32())};
-          oneshot_addr1[lane] = {8'(1), 6'(5 * lane + 11 + offset), 3'(random32())};
+          oneshot_addr0[lane] = {8'(first_word), 6'(7 * lane + offset), 3'(random32())};
+          oneshot_addr1[lane] = {8'(1 - first_word), 6'(5 * lane + 11 + offset), 3'(random32())};
           oneshot_flop[lane] = '0;
           segments[lane][0] = write_segment(oneshot_addr0[lane]);
           segments[lane][1] = write_segment(oneshot_addr1[lane]);
