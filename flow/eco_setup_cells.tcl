@@ -124,7 +124,40 @@ proc stronger_master {master} {
   return [expr {$best ne "" ? $best : $strongest}]
 }
 
-if {![llength $paths]} {
+# Nets over the kit's slew limit less slew_margin after the SLVT swaps:
+# pass-12's top kept wire11819/A at 328.6 ps at SS behind a driver that
+# eco_setup.tcl had already swapped. Their drivers are sized up with the
+# weak drivers below.
+set slew_limit  320.0
+set slew_margin 5.0
+set_max_transition [expr {(100.0 - $slew_margin) / 100.0 * $slew_limit}] [current_design]
+set violators [report_file eco electrical_cells_before.txt]
+report_check_types -max_slew -violators > $violators
+set channel [open $violators]
+set slew_pins {}
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    lappend slew_pins $name
+  }
+}
+close $channel
+if {[llength $slew_pins] != [sta::max_slew_violation_count]} {
+  utl::error FLW 132 "read [llength $slew_pins] slew violators from $violators, expected [sta::max_slew_violation_count]"
+}
+set slew_drivers {}
+foreach name $slew_pins {
+  set pin [get_pins $name]
+  if {[get_property $pin is_clock]} continue
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} continue
+  dict set slew_drivers [get_full_name [get_cells -of_objects $driver]] 1
+}
+set slew_over_before [llength $slew_pins]
+set_max_transition $slew_limit [current_design]
+utl::info FLW 133 [format "%d pins over %.0f ps of slew, %d drivers" $slew_over_before \
+  [expr {(100.0 - $slew_margin) / 100.0 * $slew_limit}] [dict size $slew_drivers]]
+
+if {![llength $paths] && ![dict size $slew_drivers]} {
   save_stage $::env(ECO_OUTPUT)
 } else {
   set_routing_rules
@@ -191,6 +224,21 @@ if {![llength $paths]} {
   set resized {}
   set channel [open [report_file eco resized.txt] w]
   puts $channel "# Cells sized up by eco_setup_cells.tcl: instance, master before, master after, output edge in ps"
+  foreach instance [dict keys $slew_drivers] {
+    set cell [get_cells $instance]
+    set master [get_property $cell ref_name]
+    if {[regexp {^(SDF|DFF|DHL|DLL|ICG|TIE|fakeram)} $master] || [string match *_buffer.u_cell $instance]} continue
+    set inst [$block findInst $instance]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set stronger [stronger_master $master]
+    if {$stronger eq ""} continue
+    set pin [get_pins -of_objects $cell -filter "direction == output"]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    replace_cell $cell [lindex [get_lib_cells */$stronger] 0]
+    puts $channel [format "%s %s %s %.1f" $instance $master $stronger $slew]
+    dict set resized $instance 1
+  }
+  utl::info FLW 134 "[dict size $resized] drivers of nets over the slew limit sized up"
   for {set round 0} {$round < $resize_rounds} {incr round} {
     set failing [find_timing_paths -path_delay max -sort_by_slack -group_path_count 5000 \
       -endpoint_path_count 1 -slack_max 0]
@@ -288,5 +336,11 @@ if {![llength $paths]} {
   utl::info FLW 126 [format "worst setup slack %.1f ps before, %.1f ps after" $worst_before $worst_after]
   if {$worst_after < $worst_before} {
     utl::error FLW 127 "the cells taken out and sized up lowered the worst setup slack"
+  }
+  report_check_types -max_slew -violators > [report_file eco electrical_cells.txt]
+  set slew_over_after [sta::max_slew_violation_count]
+  utl::info FLW 135 "$slew_over_after pins over the slew limit after the sizing"
+  if {$slew_over_after > 0} {
+    utl::error FLW 136 "$slew_over_after pins left over the slew limit ([report_file eco electrical_cells.txt])"
   }
 }
