@@ -268,7 +268,7 @@ if {![llength $paths] && ![dict size $slew_drivers]} {
       -location [list [expr {($x + $load_x) / 2.0 / $dbu}] [expr {($y + $load_y) / 2.0 / $dbu}]] \
       -buffer_name slew_eco_$repeaters]]
     incr repeaters
-    lappend changed_nets [[[$block findInst $repeater] findITerm Y] getNet] getName]
+    lappend changed_nets [[[[$block findInst $repeater] findITerm Y] getNet] getName]
     puts $channel [format "%s - %s %.1f (repeater for %s)" $repeater $slew_repeater $slew [join $loads " "]]
     dict set resized $repeater 1
     lappend slew_sized $repeater
