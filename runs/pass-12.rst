@@ -1,0 +1,191 @@
+==================================================================
+pass-12: the top's spine taps, the divider on the shared spine
+==================================================================
+
+1 Runs
+======
+
+The lane kept pass-10's layout and pass-11's views. Its clock-tree and
+ECO stages were run again by make at 4 threads (``make NUM_THREADS=4
+eco-lane``), since ``flow/clock_spine.tcl`` and ``flow/eco_insert.tcl``
+changed, and wrote databases identical byte for byte to pass-10's
+``5_cts.odb`` and ``6_1_eco.odb``, so its final stage, GDS and views were
+left as they stood. The top was built from its clock-tree stage on
+pass-11's placement and trees (``5_0_trees.odb``, held with ``-o``: the
+configuration variables added in this pass are read from the clock-tree
+stage on): ``make NUM_THREADS=8 grt-top``, then ``make NUM_THREADS=12
+gds-top``, from commit ``e46826f``.
+
+Figures at SS are with 5% OCV and setup uncertainty 3% of the period.
+
+2 Changes for this pass
+=======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - Each tap buffer of a spine (the buffer that takes a nearby pin off
+       the run) stands beside its run buffer, one row off the run, and
+       drives the wire to its pin, in place of standing at the pin
+       (``spine_tap_rows``)
+     - In pass-11 the tap of ``u_core_mux`` stood at the mux, 30 um north
+       of the run and 38 um east of the centre buffer. The router took the
+       centre net's east half through it (up M7 to the tap, east on M6,
+       down M5 to the run: 57 um more wire than the run), and its east
+       repeater saw 56.9 ps of wire and a 174 ps edge against 35.2 ps and
+       119 ps in the west. Lanes 4 to 7 got their clock 24 to 28 ps after
+       lanes 0 to 3 (trunk 314.6 to 318.5 ps against 289.8 to 290.5 ps).
+   * - The divider takes its clock from the spine's centre buffer, the one
+       that feeds the core tree's mux, and the half tree's test input from
+       the test spine's centre (``spine_shared_taps``)
+     - From the run's first buffer (pass-11) the divider's clock left the
+       spine 136 ps ahead of the core tree's, and eight BUFx4 balance
+       buffers stood in for that spine. A chain of cells without wire
+       shrinks more at FF than the core tree's wire-laden stages: the top's
+       ``clk_half`` to ``clk_core`` crossing read 48.5 ps of skew at SS
+       and 97.1 ps at FF (80).
+   * - The top's divider flop and the inverter behind it take SLVT cells
+       of greater drive once the trees are built (``clock_path_masters``,
+       ``clock_path_driver_masters`` in ``flow/cts.tcl``): DFFHQNx3 and
+       INVx3 in place of synthesis's DFFHQNx1 and INVx1, both RVT
+     - On pass-11's routed top the flop's clock to QN took 115.8 ps and the
+       inverter 49.9 ps at SS (edges of 83 and 57 ps), the slowest stages
+       of the ``clk_half`` branch and RVT, whose delay scales between the
+       corners more than the SLVT clock cells'. With the divider on the
+       centre buffer and no cell swapped, the branch's sinks came 25 ps
+       after the core tree's on placement parasitics, and every lane and
+       the core tree would have been delayed to it.
+   * - ``eco_insert.tcl`` names its routing log and reports by round
+     - The second round wrote over the first round's.
+   * - The routed ECO sizes up the driver of every net whose pins stay
+       over the kit's slew limit less 5% after the SLVT swaps
+       (``eco_setup_cells.tcl``), routes the nets again, and stops if a
+       pin stays over the limit
+     - The first ECO of this pass left ``wire11819/A`` at 328.6 ps of slew
+       at SS (320), behind a driver that the SLVT swap had already taken,
+       and sign-off's electrical check failed on that pin in every mode
+       and corner (section 4.2).
+   * - The flow's stages run at thread counts pinned by level (the lane
+       and the top to global route at 8, the top's routing, ECO and final
+       stages at 12), and ``make signoff`` runs the lane's sign-off beside
+       the top's build
+     - The recorded layouts were built at those counts, so a clean
+       rebuild repeats them only there.
+
+3 Lane
+======
+
+The lane's layout, final database, views and sign-off (**SIGNOFF PASS**,
+27 checks, setup +4.6 ps, hold +4.1 ps) are pass-10's (runs/pass-10.rst,
+section 3) with pass-11's views (runs/pass-11.rst, section 3).
+
+4 Top
+=====
+
+4.1 Flow figures
+----------------
+
+The placement and the trees are pass-11's. The stages from the clock
+tree on gave the following figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - WNS at SS (ps)
+     - pass-11
+   * - clock tree, SS repair
+     - 48,351
+     - +4.4
+     - +4.3 (48,377 cells)
+   * - hold repair at TT, then FF
+     - +1,953, +2,134
+     - met
+     - +1,956, +2,142
+   * - global route, repair and slew buffers
+     - 55,187
+     - -34.2, 415 endpoints
+     - -53.7, 478 endpoints (55,250)
+
+The clock-tree stage reported the spines' nearby pins as follows: the
+core mux's tap on the ``clk_core`` centre buffer (56.5 um to the mux),
+the divider's on the same buffer (212.1 um), and the test spine's two taps
+on its centre (56.3 and 292.1 um). On placement parasitics the lanes'
+``clk_core`` pins lay within 233.1 and 234.5 ps (pass-11: 234.5 to
+237.1 ps), and the balancing put 3 delay buffers ahead of the core
+mux and 2 ahead of the divider (pass-11: 3 and 8), to a mean sink arrival
+of 527.7 and 527.1 ps against the lanes' 524.0 ps. A first run of the
+stage without the cell swaps had the ``clk_half`` branch 25 ps later than
+every other tree with no delay buffer (551.0 ps), so that the core tree
+and every lane would have been delayed to it; that run was stopped there.
+
+Global routing cleared its overflow in 9 extra iterations and gave up
+the clock rule of ``clknet_0_core_clock`` (GRT-0273); its repair started
+at -274.0 ps on 1,239 endpoints and ended at +0.2 ps on its own
+estimates, and after the incremental route and the slew buffers (703
+nets, then 40) the stage read -34.2 ps on 415 endpoints (pass-11: -53.7
+ps on 478), the worst path again from a ``beat_valid`` register of a
+cluster port into the collection tree. Detailed routing ended with no
+violation after 37 iterations in 60 minutes at 12 threads: two M2
+spacing violations stood from the fifth iteration to the 36th (pass-11:
+5 iterations, 33 minutes).
+
+4.2 ECO
+-------
+
+The first ECO run (scripts of commit ``e46826f``) read -72.6 ps at SS on
+250 endpoints on the routed extraction (pass-11: -82.2 ps on 320). Two
+rounds of like-footprint swaps (526 and 22 cells) and 4 SLVT drivers of
+nets over the slew limit brought setup to +0.2 ps, so the cell step
+changed nothing. The hold steps swapped 12 cells, planned 17 functional
+and 18 shift paths under 3.0 ps at FF (pass-11: 47 and 49) and routed 27
+delay cells at 27 pins; the second round planned no functional path and
+4 shift paths, all at +2.7 to +2.9 ps (the ``sr_rsp_valid`` inputs of
+lanes 1, 2, 4 and 5, whose hold paths have no pin with setup to spare at
+both corners). The final database read +0.2 ps of setup at SS, 55,214
+cells, 9.7% SLVT.
+
+Flat timing of that layout met all 116 rows, and its insertion met 595 ps
+in every lane. A full sign-off run of it (started by the chain that
+followed the GDS) failed its electrical check on one pin, ``wire11819/A``
+at 328.6 ps of slew at SS (320), in every mode and corner, and was
+stopped after 21 checks (slack passed, 36 of 36 items). The final stage's
+own report had listed the same pin. Its driver, ``wire11820``, a BUFx16f,
+drove the pin with a 22 ps edge at its output, so the slew is the wire's.
+``eco_setup_cells.tcl`` now sizes up the driver of a net over the slew
+limit less 5% where the driver's own edge is slow, and otherwise puts a
+BUFx12 repeater halfway from the driver to the loads (commits
+``4a57232``, ``bbf22b0`` and ``4ad247d``), and stops if a load of a cell
+that it touched stays over the limit.
+
+The ECO was started again from the routed database, and its cell step
+took four attempts.
+
+* Scripts of ``4a57232`` (sizing only): stopped by hand in the cell step.
+  Its closing check counted every pin over the limit, and that session's
+  wire estimates also reach two unrouted tie nets (the header store's
+  ``wd_in[62]`` and ``[63]``, 922 ps there, with no slew in the final
+  stage's extraction or in sign-off); and the driver of ``wire11819``'s
+  net, a BUFx16f with a 22 ps edge, could not be mended by sizing.
+* Scripts of ``bbf22b0`` (repeater where the driver's edge is sharp, and
+  a check of the touched cells' loads only): stopped in the cell step on
+  a script error (a net object in place of its name), after the first two
+  steps had written their databases, which are deterministic.
+* ``4ad247d``, resumed at the cell step with the later steps of
+  ``flow/eco.tcl``: ended by the kernel's out-of-memory killer in the cell
+  step's detailed route (28 GB), beside a sign-off run and flat timing
+  that a chain script had started on the superseded layout. Its guard
+  compared the GDS with the ECO database, which the failed ECO had not
+  rewritten.
+* ``4ad247d`` again, alone: the cell step sized ``slew_grt_70319382`` from
+  BUFx6f to BUFx12 (an 83 ps edge) and put the repeater ``slew_eco_0``
+  (BUFx12) halfway from ``wire11820`` to ``wire11819/A`` and
+  ``u_lane5/test_mode``, routed the 4 nets clean in 27 minutes and saved
+  its database, then stopped on its own guard: the worst setup slack read
+  +0.2 ps before and after, lower in the third decimal. The guard now
+  stops only if the worst slack falls and is negative (commit
+  ``2d57cef``), and the ECO was resumed from the hold step on the cell
+  step's saved database, which the guard does not change.
