@@ -189,3 +189,54 @@ took four attempts.
   stops only if the worst slack falls and is negative (commit
   ``2d57cef``), and the ECO was resumed from the hold step on the cell
   step's saved database, which the guard does not change.
+
+The resumed ECO repeated the first run's hold steps: 12 hold swaps (none
+taken back), 17 functional and 17 shift paths planned under 3.0 ps at FF,
+27 delay cells routed at 27 pins, and a second round with no functional
+path and 3 shift paths at +2.8 to +3.0 ps (the ``sr_rsp_valid`` inputs of
+lanes 1, 2 and 4, again with no pin that keeps setup at both corners).
+The final database holds 55,215 cells, 9.7% SLVT; the flow's extraction
+reads +0.2 ps of setup at SS, and its electrical report lists no pin
+(``reports/final/electrical.txt``). The final stage's latencies at SS are
+556.3 ps mean and 612.6 ps latest for ``clk_core`` and 563.1 ps mean for
+``clk_half`` (pass-11: 575.4, 629.6 and 551.7 ps).
+
+4.3 Top checks
+--------------
+
+The top's own checks on ``6_final.odb`` (``check-utilization-top``,
+``check-outline-top``, ``check-threshold-top``, ``check-clock-tree-top``,
+called one by one with ``-o build/snap_top/5_0_trees.odb``) passed
+utilization, outline and threshold share (9.7% SLVT). The clock-tree
+check read the ``clk_core`` sinks to 585.7 ps on placement parasitics
+(595) and the core tree's spread at 84.0 ps, from
+``u_bitmap1.u_merge.g_bank[1].write_mask_q[20]`` at 501.6 ps to the
+journal memory ``u_journal_buffer.u_journal2`` (80; pass-11: 84.0 ps);
+the tree below the core mux is pass-11's. The row stays pending.
+
+5 Flat timing, insertion and crossings
+======================================
+
+``make flat`` with both levels' final SPEF (pass-12's top, pass-10's
+lane) met all 116 rows (pass-11: 1 miss). The top's ``clk_half`` to
+``clk_core`` crossing reads 21.9 ps of skew at SS and 15.8 ps at FF
+(pass-11: 48.5 and 97.1 ps), with setup +101.1 and +244.0 ps and hold
++14.1 and +3.9 ps. The worst setup is +0.2 ps at SS (``clk_core``) and
+the worst hold +2.0 ps (shift mode, FF). The layout of the first ECO gave
+the same 116 rows met, with the crossing at 21.5 and 16.0 ps.
+
+``make insertion`` met 595 ps in every lane (``clk_core`` sinks to 581.5
+ps, pass-11: 614.1 ps) and 715 ps at every divided sink (to 597.0 ps).
+The trunk reaches the eight lanes' pins at 283.8 to 286.0 ps, a spread of
+2.2 ps (pass-11: 289.8 to 318.5 ps, 28.7 ps), and each lane's own tree
+adds 293.2 to 295.4 ps at its latest sink. The top misses: 36 of its
+12,496 ``clk_core`` sinks exceed 595 ps, to 612.6 ps at the journal
+memory ``u_journal_buffer.u_journal0`` (pass-11: 1,325, to 629.6 ps).
+They are the four journal memories (608.6 to 612.6 ps), three bitmap
+memories over lanes 5 and 7 (595.7 to 597.5 ps) and 29 journal-buffer
+registers, all at the east end of the core tree, where its branch runs
+about 20 ps later than the mean. The row stays pending.
+
+The crossing report (``doc/crossing_report.rst``, ``make crossing-report
+CROSSING_RUN=pass-12`` on this summary, commit ``be6ae24``) has 50 rows,
+all met.
