@@ -39,10 +39,10 @@ port budgets count from the mean clock arrival at the block's port
 registers, so the chip's clock tree latency to the pin adds to both sides of
 each chip-level path alike.
 
-The latencies measured on the routed layout of run pass-8 (flat timing,
-func mode, SS, ``make insertion``) are given in the following table. The
-block is not signed off at these figures, and 14 of the top's ``clk_core``
-sinks and some of lanes 4 to 7 miss the 595 ps target.
+The latencies measured on the routed layout of run pass-12 (flat timing,
+func mode, SS, ``make insertion``) are given in the following table. Every
+lane meets both targets. Of the top's 12,496 ``clk_core`` sinks, 36 at the
+east end of its tree miss 595 ps, the four journal memories latest.
 
 .. list-table::
    :header-rows: 1
@@ -52,23 +52,24 @@ sinks and some of lanes 4 to 7 miss the 595 ps target.
      - Least
      - Greatest
    * - each lane's ``clk_core`` pin (at the lane's root buffer)
-     - 291.8 ps
-     - 298.6 ps
+     - 283.8 ps
+     - 286.0 ps
    * - the lanes' ``clk_core`` sinks
-     - 319.2 ps
-     - 596.4 ps
+     - 310.7 ps
+     - 581.5 ps
    * - the lanes' divided sinks
-     - 577.3 ps
-     - 602.6 ps
+     - 565.8 ps
+     - 597.0 ps
    * - the top's ``clk_core`` sinks
-     - 277.1 ps
-     - 612.0 ps
+     - 350.1 ps
+     - 612.6 ps
    * - the top's ``clk_half`` sinks
-     - 567.6 ps
-     - 576.1 ps
+     - 561.7 ps
+     - 565.1 ps
 
-The least figures of the ``clk_core`` groups are the divider flops, which
-sit on the raw clock net near each clock pin.
+The least figures of the ``clk_core`` groups are the divider flops. The
+lanes' dividers sit on the raw clock net near each lane's clock pin, and
+the top's divider takes its clock from the spine's centre buffer.
 
 3 Divider synchronization
 =========================
@@ -321,3 +322,28 @@ Liberty views.
 
 The lane's timing views carry ``VDD`` and ``VSS`` as plain input pins, as
 OpenSTA's timing model writer gives them, and not as supply pins.
+
+9 Known limitations and open items
+==================================
+
+The block is signed off by the sign-off command at both levels. The
+following items stand open against the block's own targets or limit what
+the hand-off can show. Each is listed with its figures in
+``signoff/pending`` and in the run records.
+
+* Clock insertion: 36 of the top's ``clk_core`` sinks exceed 595 ps, to
+  612.6 ps at the journal memories (run pass-12). The lanes and every
+  divided sink meet their targets.
+* The top's ``clk_core`` tree spreads 84.0 ps on placement parasitics
+  against the block's budget of 80 ps. Flat timing meets skew at every
+  ratio crossing and lane interface (crossing report).
+* The lane's divided roots (the test muxes' outputs) stand at 179.2 and
+  209.1 ps against their budget of 120 ps; the lane's divided sinks meet
+  the block's 715 ps target in flat timing.
+* The memories are the kit's abstract models: their timing views are
+  typical only, their power is the specification's figure, and their
+  cells in the GDS are empty.
+* The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the
+  cells' pins and extracts no device.
+* The locked planned cell counts are twice the specification's estimates,
+  so the size check is looser than the specification.
