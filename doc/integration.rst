@@ -238,12 +238,12 @@ site of a 50 um grid of 12 x 4 sites centred on the core, whose coordinates
 stand in ``signoff/snap_top.toml`` (``[power]``). The static IR-drop limit
 of 3% per rail is split into 1.0% in the lanes and 2.0% in the top, from
 those feed points, and the chip's drop to the feed points comes on top of
-it. On the routed layout of run pass-8 the top drops 1.90% on VDD and
-1.85% on VSS (sign-off's ir check), and the lanes 0.32% (run pass-7),
-so both levels meet their shares. Each lane draws 10.17 mW in the
-sustained workload at TT (run pass-7), and the 21 macros are assumed at
-43 mW in all; at the block's 235 mW of run pass-3 a feed point carries
-about 7 mA.
+it. On the routed layout of run pass-12 the top drops 1.91% on VDD and
+1.81% on VSS (sign-off's ir check), and the lanes 0.39% (run pass-10),
+so both levels meet their shares. Each lane draws 10.25 mW in the
+sustained workload at TT (run pass-10), and the block 248.4 mW with the
+21 macros at the specification's figures (run pass-12); a feed point
+then carries about 7.4 mA at 0.7 V.
 
 7 Timing views
 ==============

@@ -481,3 +481,32 @@ table.
        no path); open slack
      - setup -16.2 ps, hold +1.2 ps; power 248.6 mW; IR drop 1.91% VDD,
        1.83% VSS; drc, lvs, routing, clocks, electrical pass
+   * - snap_top
+     - ``signoff run signoff/snap_top.toml -j 8 --record`` (pass-11)
+     - **SIGNOFF PASS**, 29 checks
+     - setup +3.0 ps, hold +2.8 ps; power 248.5 mW; IR drop 1.91% VDD,
+       1.83% VSS
+   * - both
+     - ``make flat``, ``make insertion`` and ``make check-lane-views`` on
+       the pass-11 layout
+     - 1 of 116 flat rows misses (top crossing skew at FF); insertion open
+       (lanes 4 to 7 and the top); check-lane-views passes at SS and FF
+     - top crossing skew 97.1 ps at FF; top's sinks to 629.6 ps, lanes'
+       to 614.1 ps
+   * - both
+     - ``signoff run`` with ``--only design,bench`` and ``--only mutants``
+       at both levels (mutants-12)
+     - PARTIAL, all pass
+     - lane control draw by the top bench alone 19 of 20 (was 18)
+   * - both
+     - ``make flat``, ``make insertion`` and ``make crossing-report`` on
+       the pass-12 layout
+     - all 116 flat rows met; insertion open (36 top sinks); crossing
+       report 50 rows met
+     - top crossing skew 21.9 ps (SS), 15.8 ps (FF); top's sinks to
+       612.6 ps, lanes' to 581.5 ps
+   * - snap_top
+     - ``signoff run signoff/snap_top.toml -j 8 --record`` (pass-12)
+     - **SIGNOFF PASS**, 29 checks
+     - setup +0.2 ps, hold +1.2 ps; power 248.4 mW; IR drop 1.91% VDD,
+       1.81% VSS

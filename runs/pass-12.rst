@@ -240,3 +240,58 @@ about 20 ps later than the mean. The row stays pending.
 The crossing report (``doc/crossing_report.rst``, ``make crossing-report
 CROSSING_RUN=pass-12`` on this summary, commit ``be6ae24``) has 50 rows,
 all met.
+
+7 Next pass
+===========
+
+1. The top's late sinks (``flat_insertion``): the core tree's east branch
+   to the journal column runs about 20 ps behind its mean, and the
+   memories' own clock buffers add to it. Read that branch's levels and
+   wires, and the journal memories' clock buffers, at the tree stage.
+2. The top's tree spread (84.0 ps against 80) and the lane's divided
+   roots.
+3. ``eco_setup_cells.tcl``: its detailed route of 4 changed nets took 27
+   minutes, and the delay cells' route as long; read why the incremental
+   router works the whole die.
+4. Issue 10's release run from a clean checkout, with the stages' thread
+   counts pinned as recorded.
+
+8 Continuous integration
+========================
+
+``.ci/run`` in a fresh clone of commit ``4a57232`` (``env -i`` with PATH,
+FLOW_HOME and PDK_ROOT, an empty HOME, ``SIGNOFF_JOBS=3`` and
+``LANE_THREADS=3``, so that it ran beside the top's ECO) passed. Later
+commits change the ECO's cell step, the records, the pending file, the
+crossing report and the integration notes, which CI does not run.
+
+6 Full sign-off of the top
+==========================
+
+The full run on the final layout (``signoff run signoff/snap_top.toml -j 8
+--record``, 57 minutes, drc 3,264 s) ended **SIGNOFF PASS**, 29 checks
+passed (not applicable: frozen, antenna, rebuilt, faults, record), with
+pass-10's lane run on the same lane GDS in the build folder for the
+levels check:
+
+.. code-block:: text
+
+   setup_slack_ns=0.000245 hold_slack_ns=0.001179 cell_area_um2=8885.4
+   power_mw=248.43 wire_length_um=7.3171e+05 die_area_um2=1.2368e+05
+   SIGNOFF PASS snap_top: 29 passed
+
+Setup is +0.2 ps at worst (func, SS, into
+``u_port4.u_set_buffer.out_data_q[27]``) and hold +1.2 ps at worst over
+every mode and corner (pass-11: +3.0 and +2.8 ps). Electrical passes in
+every mode and corner. Static IR drop is 1.91% on VDD (13.4 mV at
+u_lane2) and 1.81% on VSS (12.6 mV), power 248.4 mW, 62,592 timed
+endpoints and 28 exceptions. The bench (16 items) and gatesim (24 items)
+passed with the top bench's new closing rounds (runs/mutants-12.rst); the
+mutants check passed, 29 of 30 and 19 of 20, with survivors 26 and 108
+named as before. ``runs/signoff.csv`` holds this run's figures.
+
+The chain that ran the sign-off also started ``make -j 2
+check-lane-views`` on the final layout; it was stopped unfinished when
+the session's time ran short, so the lane views were not compared with
+flat timing on pass-12's layout (they passed on pass-11's, and the lane
+and its views are unchanged).

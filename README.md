@@ -15,22 +15,23 @@ register port, with 21 SRAM macros.
 ![snap_lane after routing, pass-7](doc/images/snap_lane_route.png)
 
 Both levels are **SIGNOFF PASS**, each by its own full run of the
-sign-off command; the block's own closure targets of flat timing, skew
-and clock insertion are still open (below). In the eleventh pass (run pass-11) the lane kept pass-10's layout
-and got new timing views, whose input checks are tables over the slew
-with the lane's 5% variation at every data pin, the `clk_core` pins
-included (commits ee9c533, 107d03f); the top was built again from
-synthesis with `jn_ready` in the middle of its pin row and a routed ECO
-that sizes up weak drivers, takes out short repeaters and places delay
-cells in two rounds (commits fa85d9a, 38278ce, 456db4f). The lane is
-**SIGNOFF PASS** (pass-10: 27 checks, setup +4.6 ps, hold +4.1 ps). The
+sign-off command. In the twelfth pass (run pass-12) the top was built
+again from its clock-tree stage with the spine's tap buffers beside
+their run buffers, the divider clocked from the spine's centre buffer as
+an SLVT flop of greater drive, and a routed ECO that mends the last slew
+misses (commits a1cbb43, e46826f, 4a57232 to 2d57cef); the lane kept
+pass-10's layout and pass-11's views. The lane is **SIGNOFF PASS**
+(pass-10: 27 checks, setup +4.6 ps, hold +4.1 ps). The
 top's full sign-off (`signoff run signoff/snap_top.toml -j 8 --record`)
-ends **SIGNOFF PASS**: 29 checks, setup +3.0 ps and hold +2.8 ps at
-worst over every mode and corner, IR drop 1.91% VDD and 1.83% VSS. Flat timing misses 1 of 116 rows (pass-10: 3): the
-skew of the top's `clk_half` to `clk_core` crossing at FF, 97.1 ps against
-80; setup and hold meet everywhere in both modes. The clock insertion
-misses 595 ps at lanes 4 to 7 and at 1,325 of the top's sinks. Each open
-item is listed in `signoff/pending` with its cause (`runs/pass-11.rst`).
+ends **SIGNOFF PASS**: 29 checks, setup +0.2 ps and hold +1.2 ps at
+worst over every mode and corner, IR drop 1.91% VDD and 1.81% VSS.
+Flat timing of the eight lanes with the top meets all 116 rows in both
+modes at SS and FF (pass-11: 1 miss), with the top's `clk_half` to
+`clk_core` crossing at 21.9 ps of skew at SS and 15.8 ps at FF. Every
+lane meets the 595 ps and 715 ps insertion targets; 36 of the top's
+12,496 `clk_core` sinks exceed 595 ps, to 612.6 ps at the journal
+memories. Each open item is listed in `signoff/pending` with its cause
+(`runs/pass-12.rst`).
 The RTL is frozen at commit c6ea8c0, with two
 changes after the freeze (commit 6dda098 for the top's long paths, and
 commit 419b83a, which makes the two clock cells that the RTL
@@ -43,21 +44,21 @@ far, and names the run that gave each (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core period | 833.3 ps | lane: sign-off setup +4.6 ps, hold +4.1 ps in every mode and corner (pass-10); top: sign-off setup +3.0 ps, hold +2.8 ps in every mode and corner (pass-11) | pass-10, pass-11 |
+| clk_core period | 833.3 ps | lane: sign-off setup +4.6 ps, hold +4.1 ps in every mode and corner (pass-10); top: sign-off setup +0.2 ps, hold +1.2 ps in every mode and corner (pass-12) | pass-10, pass-12 |
 | Placed timing within 5% of the period | WNS >= -42 ps | lane -18.0 ps (pass-4); top +11.3 ps at placement, +0.4 ps after the clock tree | pass-4, pass-7 |
 | Journal rate | at most 18 cycles per 8 segments | 18.0 | sign-off bench, pass-6 |
-| Placed cells, whole block | about 193,000 | 208,514 routed (8 x 19,148 + 55,330), 8.0% over at READ_BUFFER_DEPTH = 2 | pass-11 |
-| SLVT share | at most 28% of cells | lane 20.7% (pass-10), top 9.7% | pass-11 |
+| Placed cells, whole block | about 193,000 | 208,399 routed (8 x 19,148 + 55,215), 8.0% over at READ_BUFFER_DEPTH = 2 | pass-12 |
+| SLVT share | at most 28% of cells | lane 20.7% (pass-10), top 9.7% | pass-12 |
 | Lane utilization | 58% | 58.7% routed (58.1% by `check_utilization`) | pass-10 |
 | Block aspect, lanes | 3:1, lanes 1:2 | 609.12 x 203.04 um; lane 52.38 x 104.76 um (2.0000:1) | pass-6 |
 | Channels | at most 10 um | at most 10.000 um (check_outline passes) | pass-6 |
-| Skew within a level | 80 ps | flat, func: every ratio crossing within 80 ps at SS and FF but the top's clk_half to clk_core crossing at FF, 97.1 ps (missed; 48.5 ps at SS; crossing report); top clk_core tree spread 84.0 ps on placement parasitics (check_clock_tree, missed; pass-10: 104.6) | pass-11 |
-| Skew across the hierarchy | 100 ps | flat: every lane interface meets 100 ps in func and shift at SS and FF, and setup and hold meet there (pass-10: setup at SS missed from `sg_ready`) | pass-11 |
-| Insertion delay | 595 / 715 ps | flat, SS: lanes 0 to 3 meet (clk_core sinks to 585.0 ps), every lane meets 715 ps (divided sinks to 625.0 ps); lanes 4 to 7 miss (609.5 to 614.1 ps, behind a trunk of 314.6 to 318.5 ps), and 1,325 of the top's 12,496 clk_core sinks exceed 595 ps, to 629.6 ps at a journal memory (pass-10: 258, 626.0 ps) | pass-11 |
-| Mutants, coverage | 85% / 90% | lane 28 of 30 (93.3%), 26 of 30 (86.7%) by the top bench alone; top 29 of 30 (96.7%); lines and branches 100% (lane), 99.8% and 99.5% (top) | pass-6 |
+| Skew within a level | 80 ps | flat, func: every ratio crossing within 80 ps at SS and FF, the top's clk_half to clk_core crossing at 21.9 ps (SS) and 15.8 ps (FF) (crossing report); top clk_core tree spread 84.0 ps on placement parasitics (check_clock_tree, missed) | pass-12 |
+| Skew across the hierarchy | 100 ps | flat: every lane interface meets 100 ps in func and shift at SS and FF, and setup and hold meet there | pass-12 |
+| Insertion delay | 595 / 715 ps | flat, SS: every lane meets both (clk_core sinks to 581.5 ps, divided sinks to 597.0 ps, trunk spread 2.2 ps); 36 of the top's 12,496 clk_core sinks exceed 595 ps, to 612.6 ps at a journal memory (pass-11: 1,325, 629.6 ps) | pass-12 |
+| Mutants, coverage | 85% / 90% | lane 28 of 30 (93.3%), by the top bench alone 26 of 30 (86.7%) and 19 of 20 of the control draw (mutants-12); top 29 of 30 (96.7%); lines and branches 100% (lane), 99.8% and 99.5% (top) | pass-6, mutants-12 |
 | Lane power | none | 10.25 mW (workload, TT) | pass-10 |
-| Static IR drop | 1.0% lane, 2.0% top | lane 0.39% (2.76 mV, pass-10); top 1.91% VDD (13.4 mV), 1.83% VSS (met) | pass-11 |
-| Sign-off | SIGNOFF PASS at both levels | lane: SIGNOFF PASS, 27 checks (pass-10, the same layout); top: SIGNOFF PASS, 29 checks (pass-11) | pass-10, pass-11 |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.39% (2.76 mV, pass-10); top 1.91% VDD (13.4 mV), 1.81% VSS (met) | pass-12 |
+| Sign-off | SIGNOFF PASS at both levels | lane: SIGNOFF PASS, 27 checks (pass-10, the same layout); top: SIGNOFF PASS, 29 checks (pass-12) | pass-10, pass-12 |
 
 ## Status
 
@@ -82,7 +83,8 @@ What is built and checked:
   script (`flow/clock_spine.tcl`).
 - Both levels built again, routed and streamed to GDS from the
   repository (run pass-10, as in pass-6 before it; in pass-11 the top
-  again from synthesis on pass-10's lane): the lane signed off;
+  again from synthesis on pass-10's lane, and in pass-12 from its clock-tree
+  stage): the lane signed off;
   the top routed with no violation and judged in full by the sign-off
   command, with every miss listed; flat timing of the eight lanes with the top on both levels'
   SPEF, the block's insertion from it, and the crossing report
@@ -90,7 +92,7 @@ What is built and checked:
   scan shift simulation of both levels on their final layouts.
 - The hand-off views of both levels (`make views VIEWS_RUN=pass-10`),
   written from the routed databases of pass-10 (not yet written again for
-  pass-11's top and lane views) and each read back by the
+  pass-11's lane views or pass-12's top) and each read back by the
   tool that consumes it: KLayout for the GDS, OpenROAD for the LEF, the
   Liberty views and the LVS netlists, sta for the netlists, SPEF and SDC
   (`doc/integration.rst`, section 8).
@@ -105,25 +107,20 @@ What is built and checked:
   check-lane-views-test`, `make crossing-report-test`, `make views-test`,
   `tests/cases/grid_unjoined_bank.tcl`).
 
-What is open is listed in `signoff/pending` and in `runs/pass-11.rst`
+What is open is listed in `signoff/pending` and in `runs/pass-12.rst`
 (sections 4 to 7). In short:
 
-- Flat timing (pass-11, 1 of 116 rows): the skew of the top's `clk_half`
-  to `clk_core` crossing at FF, 97.1 ps against 80 (48.5 ps at SS), where
-  the register port's `clk_half` registers sit behind the divider's chain
-  of balance buffers. Setup and hold meet in every group, crossing and
-  lane interface of both modes at SS and FF.
-- Insertion delay (pass-11, flat, SS): lanes 0 to 3 meet; lanes 4 to 7
-  reach 609.5 to 614.1 ps behind a trunk of 314.6 to 318.5 ps (lanes 0 to
-  3: 290 ps; budget 250), and 1,325 of the top's 12,496 `clk_core` sinks
-  exceed 595 ps, to 629.6 ps at a journal memory.
+- Insertion delay (pass-12, flat, SS): every lane meets 595 and 715 ps,
+  but 36 of the top's 12,496 `clk_core` sinks exceed 595 ps, to 612.6 ps
+  at the journal memories, at the east end of the core tree.
 - The top's `clk_core` tree: spread 84.0 ps against 80 on placement
-  parasitics (`check_clock_tree`; its sinks now meet 595 ps); the lane's
-  divided roots at 179.2 and 209.1 ps against 120.
-- The failing cases of `make check-lane-views`, among them the new one
-  (`tests/cases/lane_view_ideal_edge.py`), were not seen to fail in
-  pass-11: the run was stopped unfinished (`runs/pass-11.rst`, section 5).
-  The check itself passes on pass-11's layout at SS and FF.
+  parasitics (`check_clock_tree`); the lane's divided roots at 179.2 and
+  209.1 ps against 120.
+- The failing cases of `make check-lane-views` (among them
+  `tests/cases/lane_view_ideal_edge.py`) have not been seen to fail since
+  pass-11's changes to the check, and `make check-lane-views` itself was
+  not run to completion on pass-12's layout (it passed on pass-11's).
+- The hand-off views were last written for pass-10 (`make views`).
 - The locked planned sizes are twice the specification's estimates
   (`locked_cells_estimate`).
 
@@ -153,4 +150,4 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, whose files are read in place.
 | `make model` | the Murphi model checks |
 | `make pictures` | `doc/images/*.png` from a DEF of each level's final database, or of `PICTURE_LANE_DB` and `PICTURE_TOP_DB` (`scripts/layout_picture.py`); the pictures of pass-6 came from `make pictures-lane PICTURE_RUN=pass-6` and `make pictures-top PICTURE_RUN=pass-6` on the final databases, with `PICTURE_LANE_IR` and `PICTURE_TOP_IR` at the sign-off runs' `ir/VDD.voltage.csv` |
 
-The thread count is pinned by `NUM_THREADS` (default 4), so runs repeat.
+The flow's stages run at thread counts pinned by level (`LANE_THREADS` 8, `TOP_THREADS` 8 to global routing, `TOP_ROUTE_THREADS` 12 for routing, ECO and final), at which the recorded layouts were built, so a rebuild repeats them; `NUM_THREADS` (default 4) sets the other tools' count.
