@@ -295,3 +295,17 @@ check-lane-views`` on the final layout; it was stopped unfinished when
 the session's time ran short, so the lane views were not compared with
 flat timing on pass-12's layout (they passed on pass-11's, and the lane
 and its views are unchanged).
+
+9 Views and pictures
+====================
+
+``make views VIEWS_RUN=pass-12`` (with ``-o`` on the held databases)
+wrote both levels' hand-off views from the final databases and read each
+back: the GDS in KLayout (the memories stay black boxes), the lane's LEF
+and Liberty views in OpenROAD, the LVS netlists with every supply pin
+connected, and the netlists, SPEF and SDC of both modes in sta. The
+manifest (17 lines) names commit ``3276f3a`` marked dirty, because the
+session's regenerated layout pictures stood uncommitted in the checkout.
+``make pictures-top PICTURE_RUN=pass-12`` redrew the top's placement by
+unit, clock trees, power grid and IR map from the final database and the
+sign-off run's voltages.
