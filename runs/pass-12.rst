@@ -309,3 +309,9 @@ session's regenerated layout pictures stood uncommitted in the checkout.
 ``make pictures-top PICTURE_RUN=pass-12`` redrew the top's placement by
 unit, clock trees, power grid and IR map from the final database and the
 sign-off run's voltages.
+
+``make insertion-test`` on pass-12's netlists and SPEF passed: the
+insertion script failed on a top SPEF with a late ``clk_half`` sink
+(``u_register_port.write_control_q_reg`` at 949.1 ps, named) and without
+the lane's SPEF, as it must. ``make check-lane-views-test`` was not run
+in this pass.
