@@ -308,7 +308,9 @@ manifest (17 lines) names commit ``3276f3a`` marked dirty, because the
 session's regenerated layout pictures stood uncommitted in the checkout.
 ``make pictures-top PICTURE_RUN=pass-12`` redrew the top's placement by
 unit, clock trees, power grid and IR map from the final database and the
-sign-off run's voltages.
+sign-off run's voltages, and the global-route congestion map from
+``5_2_grt.odb``. The outline picture of the README (``make
+pictures-outline``) is still pass-7's.
 
 ``make insertion-test`` on pass-12's netlists and SPEF passed: the
 insertion script failed on a top SPEF with a late ``clk_half`` sink
