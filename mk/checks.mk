@@ -8,6 +8,7 @@ PYTHON         ?= python3
 CHECK_OUT      := $(BUILD)/checks
 TEST_OUT       := $(BUILD)/tests
 CHECK_TIMEOUT  ?= 1800
+PENDING        ?= signoff/pending
 DATABASE       ?=
 
 # A given DATABASE serves every check of its level; without one each check
@@ -31,15 +32,16 @@ has_tree = $(filter 5_% 6_%,$(notdir $(1)))
 .PHONY: check-threshold-lane check-threshold-top check-clock-tree-lane check-clock-tree-top
 .PHONY: check-xstate-rtl check-xstate-netlist
 .PHONY: check-utilization-test check-outline-test check-channel-test check-threshold-test
-.PHONY: check-clock-tree-test check-xstate-test
+.PHONY: check-clock-tree-test check-xstate-test pending-cover-test check-clock-tree-pending-test
 
 # ============================================================================
 # Database checks
 # ============================================================================
 
 # run_check LEVEL SCRIPT DATABASE
-# A judged miss (CHK-0002) whose row LEVEL.SCRIPT stands in signoff/pending
-# is reported open and passes; a check that can't run, or times out, fails.
+# Judged misses (CHK-0002) pass only where each has a row LEVEL.SCRIPT/ITEM
+# in the pending list whose figures it doesn't exceed; a check that can't
+# run, or times out, fails.
 define run_check
 	@mkdir -p $(CHECK_OUT)/$(1)
 	@echo "$(1): $(2) on $(3)"
@@ -47,11 +49,12 @@ define run_check
 	  > $(CHECK_OUT)/$(1)/$(2).log 2>&1; status=$$?; \
 	grep -vE '^\[(INFO|WARNING)|^(OpenROAD|Features|This program|Components|Error: )' $(CHECK_OUT)/$(1)/$(2).log; \
 	if [ $$status -eq 124 ]; then echo "$(1): $(2) timed out after $(CHECK_TIMEOUT) s"; exit 1; fi; \
-	if [ $$status -ne 0 ] && grep -q 'CHK-0002' $(CHECK_OUT)/$(1)/$(2).log \
-	   && grep -q '^$(1)\.$(2) ' signoff/pending; then \
-	  echo "$(1): $(2) open, listed in signoff/pending"; exit 0; fi; \
-	if [ $$status -eq 0 ] && grep -q '^$(1)\.$(2) ' signoff/pending; then \
-	  echo "$(1): $(2) passes on $(3), its row in signoff/pending may go"; fi; \
+	if [ $$status -ne 0 ] && grep -q 'CHK-0002' $(CHECK_OUT)/$(1)/$(2).log; then \
+	  $(PYTHON) scripts/pending_cover.py --check $(1).$(2) --log $(CHECK_OUT)/$(1)/$(2).log --pending $(PENDING) \
+	    || { echo "$(1): $(2) failed beyond its rows in $(PENDING)"; exit 1; }; \
+	  echo "$(1): $(2) open, every miss within its row in $(PENDING)"; exit 0; fi; \
+	if [ $$status -eq 0 ] && grep -q '^$(1)\.$(2)/' $(PENDING); then \
+	  echo "$(1): $(2) passes on $(3), its rows in $(PENDING) may go"; fi; \
 	exit $$status
 endef
 
@@ -204,6 +207,37 @@ check-xstate-test: | $(BUILD)/lib/.unpacked
 	@grep -q '^XSTATE FAIL axi_awready is x' $(TEST_OUT)/xstate/rtl.log \
 	  || { echo "check-xstate-rtl failed without naming axi_awready"; exit 1; }
 	@echo "check-xstate-rtl fails on a divider without its load, as it must"
+
+# The pending rows' cover: misses within their rows pass, and a miss of an
+# item without a row, a worse figure and a failure without an item fail
+COVER_CASES := tests/cases/pending_cover
+
+pending-cover-test:
+	@for case in tree_other_item tree_worse tree_bare; do \
+	  if $(PYTHON) scripts/pending_cover.py --check snap_top.check_clock_tree --log $(COVER_CASES)/$$case.log \
+	    --pending $(COVER_CASES)/pending; then echo "pending_cover passed $$case"; exit 1; fi; done
+	@for case in insertion_lanes insertion_more_sinks; do \
+	  if $(PYTHON) scripts/pending_cover.py --check flat_insertion --log $(COVER_CASES)/$$case.txt \
+	    --pending $(COVER_CASES)/pending; then echo "pending_cover passed $$case"; exit 1; fi; done
+	$(PYTHON) scripts/pending_cover.py --check snap_top.check_clock_tree --log $(COVER_CASES)/tree_within.log --pending $(COVER_CASES)/pending
+	$(PYTHON) scripts/pending_cover.py --check flat_insertion --log $(COVER_CASES)/insertion_within.txt --pending $(COVER_CASES)/pending
+	@echo "pending_cover fails on an unlisted item, a worse figure and a bare failure, as it must"
+
+# The make rule itself, on the lane's tree: a late sink that no row names,
+# and rows whose figures the lane's divided roots exceed
+check-clock-tree-pending-test:
+	$(call make_case,snap_lane,clock_tree_late_sink,$(LANE_TREE))
+	@if $(MAKE) --no-print-directory check-clock-tree-lane DATABASE=$(TEST_OUT)/clock_tree_late_sink.odb \
+	  CHECK_OUT=$(TEST_OUT)/cover_late > $(TEST_OUT)/cover_late.log 2>&1; then \
+	  echo "check-clock-tree-lane passed a late sink that no row names"; exit 1; fi
+	@grep -q 'miss of clk_qtr_tree_spread is listed in no row' $(TEST_OUT)/cover_late.log \
+	  || { echo "check-clock-tree-lane failed without naming the unlisted item"; exit 1; }
+	@if $(MAKE) --no-print-directory check-clock-tree-lane DATABASE=$(LANE_TREE) PENDING=$(COVER_CASES)/lane_tight \
+	  CHECK_OUT=$(TEST_OUT)/cover_tight > $(TEST_OUT)/cover_tight.log 2>&1; then \
+	  echo "check-clock-tree-lane passed roots later than their rows"; exit 1; fi
+	@grep -q 'worse than the row' $(TEST_OUT)/cover_tight.log \
+	  || { echo "check-clock-tree-lane failed without a worse figure"; exit 1; }
+	@echo "check-clock-tree-lane fails on an unlisted miss and on a worse figure, as it must"
 
 checks-test:
 	@failed=""; \

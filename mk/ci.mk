@@ -50,4 +50,4 @@ ci:
 	$(MAKE) ci-early-lane ci-early-top check-floorplan-lane check-floorplan-test \
 	  check-utilization-lane check-outline-lane check-threshold-lane check-xstate-rtl \
 	  check-utilization-test check-outline-test check-threshold-test check-xstate-test \
-	  crossing-report-test LANE_PLACED=$(BUILD)/snap_lane/4_1_ci_global.odb
+	  crossing-report-test pending-cover-test LANE_PLACED=$(BUILD)/snap_lane/4_1_ci_global.odb

@@ -14,7 +14,7 @@ INSERTION_LANE_SPEF ?= $(or $(FLAT_LANE_SPEF_SS),$(BUILD)/snap_lane/6_final.spef
 INSERTION_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST) scripts/flat_insertion.tcl scripts/flat_timing.tcl \
                     constraints/snap_top.func.sdc constraints/snap_lane.func.sdc $(SDC_HELPER)
 
-.PHONY: insertion insertion-test
+.PHONY: insertion insertion-test insertion-pending-test
 
 # run_insertion OUTPUT TOP_SPEF LANE_SPEF: one sta session, whose status is
 # left in OUTPUT/status. A missing file is left to the script, which stops
@@ -27,8 +27,9 @@ define run_insertion
 	  echo $$? > $(1)/status
 endef
 
-# Runs every time, and passes on the script's own pass line, or on its
-# judged misses while a flat_insertion row stands in signoff/pending
+# Runs every time, and passes on the script's own pass line, or on judged
+# misses that each have a row flat_insertion/ITEM in the pending list whose
+# figures they don't exceed
 insertion: $(INSERTION_INPUTS) | $(BUILD)/lib/.unpacked
 	@echo "flat insertion: func SS, parasitics $(INSERTION_TOP_SPEF) and $(INSERTION_LANE_SPEF)"
 	$(call run_insertion,$(INSERTION_OUT),$(INSERTION_TOP_SPEF),$(INSERTION_LANE_SPEF))
@@ -38,11 +39,12 @@ insertion: $(INSERTION_INPUTS) | $(BUILD)/lib/.unpacked
 	if [ $$status -eq 124 ]; then echo "flat insertion timed out after $(INSERTION_TIMEOUT) s"; exit 1; fi; \
 	last="$$(tail -n 1 $(INSERTION_OUT)/insertion.txt 2>/dev/null)"; \
 	if [ $$status -eq 0 ] && [ "$$last" = "flat_insertion: passed" ]; then \
-	  if grep -q '^flat_insertion ' signoff/pending; then echo "flat_insertion passes, its row in signoff/pending may go"; fi; \
+	  if grep -q '^flat_insertion/' $(PENDING); then echo "flat_insertion passes, its rows in $(PENDING) may go"; fi; \
 	  exit 0; fi; \
-	if [ $$status -eq 1 ] && echo "$$last" | grep -qE '^flat_insertion: [0-9]+ groups? failed$$' \
-	   && grep -q '^flat_insertion ' signoff/pending; then \
-	  echo "flat_insertion open, listed in signoff/pending"; exit 0; fi; \
+	if [ $$status -eq 1 ] && echo "$$last" | grep -qE '^flat_insertion: [0-9]+ groups? failed$$'; then \
+	  $(PYTHON) scripts/pending_cover.py --check flat_insertion --log $(INSERTION_OUT)/insertion.txt --pending $(PENDING) \
+	    || { echo "flat_insertion failed beyond its rows in $(PENDING)"; exit 1; }; \
+	  echo "flat_insertion open, every miss within its row in $(PENDING)"; exit 0; fi; \
 	exit 1
 
 # The check must fail on a top SPEF that makes one clk_half sink late, and
@@ -66,3 +68,21 @@ insertion-test: $(INSERTION_INPUTS) | $(BUILD)/lib/.unpacked
 	  || { echo "flat_insertion failed without naming the missing SPEF"; exit 1; }
 	@echo "flat_insertion fails without the lane's SPEF, as it must"
 	@rm -f $(INSERTION_TEST_OUT)/snap_top.spef
+
+# The make rule itself: a late clk_half sink that no row names, and rows
+# whose figures the layout's misses exceed
+insertion-pending-test: $(INSERTION_INPUTS) | $(BUILD)/lib/.unpacked
+	@mkdir -p $(INSERTION_TEST_OUT)
+	tclsh tests/cases/insertion_late_sink.tcl $(INSERTION_TOP_SPEF) $(INSERTION_TEST_OUT)/late_top.spef $(INSERTION_LATE_SINK)
+	@if $(MAKE) --no-print-directory insertion INSERTION_TOP_SPEF=$(INSERTION_TEST_OUT)/late_top.spef \
+	  INSERTION_OUT=$(INSERTION_TEST_OUT)/cover_late > $(INSERTION_TEST_OUT)/cover_late.log 2>&1; then \
+	  echo "make insertion passed a late clk_half sink that no row names"; exit 1; fi
+	@grep -q 'miss of top_clk_half is listed in no row' $(INSERTION_TEST_OUT)/cover_late.log \
+	  || { echo "make insertion failed without naming the unlisted item"; exit 1; }
+	@if $(MAKE) --no-print-directory insertion PENDING=tests/cases/pending_cover/insertion_tight \
+	  INSERTION_OUT=$(INSERTION_TEST_OUT)/cover_tight > $(INSERTION_TEST_OUT)/cover_tight.log 2>&1; then \
+	  echo "make insertion passed misses worse than their rows"; exit 1; fi
+	@grep -q 'worse than the row' $(INSERTION_TEST_OUT)/cover_tight.log \
+	  || { echo "make insertion failed without a worse figure"; exit 1; }
+	@rm -f $(INSERTION_TEST_OUT)/late_top.spef
+	@echo "make insertion fails on an unlisted miss and on a worse figure, as it must"

@@ -228,11 +228,13 @@ foreach key $trees {
       lassign [report_group "$name lane clk_core pins" $lanes] least mean greatest width early late
       set budget [dict get $limits lane_pins]
       if {$greatest > $budget} {
-        fail [format "trunk to %s is %.1f ps, budget %d ps" $late $greatest $budget]
+        fail [format "trunk to %s is %.1f ps, budget %d ps" $late $greatest $budget] \
+          trunk [list [format %.1f $greatest] ps]
       }
       set budget [dict get $limits lane_spread]
       if {$width > $budget} {
-        fail [format "lane clk_core pins spread %.1f ps (%s to %s), at most %d ps" $width $early $late $budget]
+        fail [format "lane clk_core pins spread %.1f ps (%s to %s), at most %d ps" $width $early $late $budget] \
+          lane_pin_spread [list [format %.1f $width] ps]
       }
     }
     continue
@@ -249,16 +251,19 @@ foreach key $trees {
       set root_budget [dict get $limits divided_root]
       puts [format "%-34s %6s %8s %8s %8.1f" "$name root $root" "" "" "" $root_time]
       if {$root_time > $root_budget} {
-        fail [format "%s root %s at %.1f ps, budget %d ps" $name $root $root_time $root_budget]
+        fail [format "%s root %s at %.1f ps, budget %d ps" $name $root $root_time $root_budget] \
+          ${name}_root [list [format %.1f $root_time] ps]
       }
     }
   }
   if {$greatest > $budget} {
-    fail [format "%s sinks reach %.1f ps at %s, budget %d ps" $name $greatest $late $budget]
+    fail [format "%s sinks reach %.1f ps at %s, budget %d ps" $name $greatest $late $budget] \
+      ${name}_sinks [list [format %.1f $greatest] ps]
   }
   if {$width > $skew_limit} {
     fail [format "%s tree spread %.1f ps, %s at %.1f to %s at %.1f, at most %d ps" \
-      $name $width $early $least $late $greatest $skew_limit]
+      $name $width $early $least $late $greatest $skew_limit] \
+      ${name}_tree_spread [list [format %.1f $width] ps]
   }
 }
 
@@ -307,7 +312,8 @@ foreach launch $clock_names {
     lassign [report_group "$launch to $capture" [dict values $members]] least mean greatest width early late
     if {$width > $skew_limit} {
       fail [format "%s to %s crossing spread %.1f ps, %s at %.1f to %s at %.1f, at most %d ps" \
-        $launch $capture $width $early $least $late $greatest $skew_limit]
+        $launch $capture $width $early $least $late $greatest $skew_limit] \
+        ${launch}_to_${capture}_spread [list [format %.1f $width] ps]
     }
   }
 }

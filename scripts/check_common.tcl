@@ -11,10 +11,15 @@ source flow/common.tcl
 
 set failures {}
 
-proc fail {text} {
+# A judged item also prints its key and figures on a MISS line, which a
+# pending row can cover; a failure without one can't be covered
+proc fail {text {item ""} {figures {}}} {
   global failures
   lappend failures $text
   puts "FAIL $text"
+  if {$item ne ""} {
+    puts "MISS $item [join $figures]"
+  }
 }
 
 proc open_database {} {

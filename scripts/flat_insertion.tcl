@@ -199,6 +199,7 @@ foreach record $sinks {
 }
 
 set failures {}
+set miss_lines {}
 set lines {}
 lappend lines "Clock insertion delay from flat timing: snap_top with eight snap_lane instances, func mode, SS"
 lappend lines "Late rising arrivals in ps from the block's clk_core pin, with the SDC's derates and propagated clocks"
@@ -231,6 +232,7 @@ foreach scope [concat $scopes block] {
     if {$over && $scope ne "block"} {
       lappend failures [format "%s %s: %d of %d sinks over %d ps, latest %s at %.1f ps" \
         $scope $family $over $count $target $latest $greatest]
+      dict set miss_lines [lindex $failures end] [format "MISS %s_%s %.1f ps %d sinks" $scope $family $greatest $over]
     }
   }
 }
@@ -297,6 +299,9 @@ close $channel
 
 foreach failure $failures {
   lappend lines "FAIL $failure"
+  if {[dict exists $miss_lines $failure]} {
+    lappend lines [dict get $miss_lines $failure]
+  }
 }
 if {[llength $failures]} {
   lappend lines "flat_insertion: [llength $failures] groups failed"
