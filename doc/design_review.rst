@@ -169,8 +169,8 @@ The findings of the first review are given in the following table.
      - The gather rate depends on the state-read latency, which the plan did
        not state.
      - Minor
-     - The specification states the bench's latency (L = 6) and the busy
-       lanes that the 8/18 figure needs (four).
+     - The specification states the bench's latency (L = 8) and the busy
+       lanes that the 8/18 figure needs (five).
      - Bench run ``test=workload``.
    * - DR-17
      - The cell-count basis was not stated.

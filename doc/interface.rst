@@ -463,7 +463,9 @@ lost.
 ``wdL_stall`` is high in the following cases.
 
 * A closing round is in its drain or scan, from the edge after
-  ``ctl_stall_request`` reaches the lane until the round ends or is aborted.
+  ``ctl_stall_request`` reaches the lane, at the latest from the second
+  ``clk_qtr`` edge after the B transfer of the start, until the round ends or
+  is aborted.
 * The lane's pending buffer is too full to take every report that may still
   arrive. This happens only under sustained writes to new words of one bank.
 * The lane's ``clk_qtr`` reset is active.
@@ -479,8 +481,11 @@ A request transfers on a ``clk_half`` edge with ``srL_req_valid`` and
 ``srL_req_ready`` high. ``srL_req_valid`` stays high with a stable
 ``srL_req_segment`` until the transfer. The segment index is the bitmap word
 index in bits 13:6 and the bit in bits 5:0. The lane offers a new request at
-most every second ``clk_half`` edge and has at most READ_BUFFER_DEPTH requests
-outstanding. ``srL_req_ready`` may be low for any time.
+most every second ``clk_half`` edge, and ``srL_req_valid`` is low on the edge
+after each transfer. The lane has at most READ_BUFFER_DEPTH requests
+outstanding. A request is outstanding from the edge that accepts it through
+the edge that delivers its last beat. ``srL_req_ready`` may be low for any
+time.
 
 6.2 Responses
 -------------
@@ -654,14 +659,21 @@ The round control inputs and status outputs behave as follows.
   returns every owned segment to the bitmap as set masks on ``bm_set``: the
   unsent bits of its current word and every slot whose segment the top has
   not accepted. Response beats of requests issued before the abort are taken
-  and discarded.
+  and discarded. A request first offered up to 4 core cycles after the edge
+  that samples ``ctl_abort`` can still transfer. Its beats are discarded and
+  its segment is returned.
 * ``st_drained`` is high when ``wd_stall`` has been high at the cluster for at
   least STALL_REPORT_LIMIT + 1 ``clk_qtr`` edges, the coalescer holds no
-  pending mask and ``bm_set_valid`` is low.
+  pending mask and ``bm_set_valid`` is low. It can stay high up to 6 core
+  cycles after ``wd_stall`` falls.
 * ``st_idle`` is high when the lane owns no segment: no unsent bit, no
   occupied slot and no request outstanding.
 * ``st_owned_count`` counts the unsent bits of the current word and the
   occupied slots, 0 to 64 + READ_BUFFER_DEPTH.
+
+Both ``st_idle`` and ``st_owned_count`` follow the owned set within 8 core
+cycles, and ``st_owned_count`` can read one above it while a request is
+offered.
 
 9 Register port
 ===============
@@ -853,8 +865,8 @@ unmapped address returns 0 with SLVERR.
 A read of STATUS or ROUND whose AR transfers on or after the edge of the B
 transfer of an accepted start shows that start. Counter values are sampled
 from ``clk_core`` registers by a timed transfer, so all bits of one read
-come from one core cycle, a few core cycles old. Separate registers are not
-read atomically.
+come from one core cycle, at most 4 core cycles older than the AR transfer.
+Separate registers are not read atomically.
 
 9.5 Register port and resets
 ----------------------------
@@ -992,7 +1004,8 @@ progress is cut. The AXI4-Lite master must be reset with ``rst_half_n``.
 
 No port accepts a transfer while the logic behind it is in reset. Each level
 releases its synchronized reset 2 to 3 cycles of the domain's clock after the
-pin rises, and the two levels may release one or two cycles apart. A
+pin rises, and the two levels may release one or two cycles apart. The
+register port raises its readies one ``clk_half`` cycle after its release. A
 transfer offered in the first cycle after the pin rises is therefore accepted
 only after the release, and a master must hold it until then. A report on the
 write-detect port is captured on every edge, before, during and after any
