@@ -51,6 +51,7 @@ module snap_top_tb;
   localparam int          PATTERN_BANK     = 1;
   localparam int          PATTERN_FRESH    = 2;
   localparam int          PATTERN_SPREAD   = 3;
+  localparam int          PATTERN_RUN      = 4;
 
   // Largest accepted read-buffer depth, which bounds the
   // requests outstanding on a state-read port
@@ -73,6 +74,12 @@ module snap_top_tb;
   localparam longint      FAR              = 64'h0FFF_FFFF_FFFF_FFFF;
   localparam int          ERROR_LIMIT      = 25;
   localparam int          REPORT_LIMIT     = 8;
+
+  // Gather rate at depth 2: steps of two consecutive segments in each busy lane
+  localparam int          GATHER_STEPS     = 1000;
+
+  // A clean pass of about 256 core cycles, plus 64 for step settles, flush and poll
+  localparam int          SCAN_ROUND_LIMIT = 256 + 64;
 
   // ==========================================================================
   // Ports of the block
@@ -307,6 +314,13 @@ module snap_top_tb;
   longint                      measure_end_cycle;
   realtime                     measure_start_time;
   realtime                     measure_end_time;
+  bit                          header_armed;
+  longint                      header_first;
+  longint                      header_last;
+  longint                      header_start_cycle;
+  longint                      header_end_cycle;
+  longint                      header_start_count;
+  longint                      header_end_count;
 
   // State-read responders
   typedef struct {
@@ -351,6 +365,8 @@ module snap_top_tb;
   logic [FLOP_GROUPS-1:0]      report_flop     [LANES];
   longint                      step_count      [LANES];
   longint                      fresh_count     [LANES];
+  longint                      run_count       [LANES];
+  int                          run_lanes;
   bit                          oneshot_armed   [LANES];
   bit                          oneshot_last    [LANES];
   logic [1:0]                  oneshot_valid   [LANES];
@@ -384,6 +400,9 @@ module snap_top_tb;
   bit                          aw_blocked;
   bit                          w_blocked;
   bit                          ar_blocked;
+  bit                          axi_eager;
+  longint                      write_b_cycle;
+  longint                      read_r_cycle;
 
   // Rounds
   bit                          round_running;
@@ -799,9 +818,24 @@ module snap_top_tb;
 
   function automatic void journal_step();
     longint counted;
+    bit     header;
     if (jn_fire && rst_core_n) begin
       counted = sink.segments;
+      header = !sink.in_record;
       sink.beat(jn_data_seen, jn_last_seen, cycle);
+
+      // Window between header beats
+      if (header_armed && header) begin
+        if (header_start_cycle < 0 && segments_total >= header_first) begin
+          header_start_cycle = cycle;
+          header_start_count = segments_total;
+        end else if (header_start_cycle >= 0 && segments_total >= header_last) begin
+          header_end_cycle = cycle;
+          header_end_count = segments_total;
+          header_armed = 1'b0;
+        end
+      end
+
       segments_total = segments_total + (sink.segments - counted);
       if (measure_armed && sink.segments != counted) begin
         if (segments_total == measure_first) begin
@@ -947,6 +981,16 @@ module snap_top_tb;
         flop[random_range(64, 127)] = 1'b1;
       end
 
+      // Two consecutive segments a step from segment 0 up, in the busy lanes only
+      PATTERN_RUN: begin
+        if (lane < run_lanes && run_count[lane] < GATHER_STEPS) begin
+          valid = 2'b11;
+          addr0 = {14'(2 * run_count[lane]), 3'(random32())};
+          addr1 = {14'(2 * run_count[lane] + 1), 3'(random32())};
+          run_count[lane]++;
+        end
+      end
+
       default: begin
         if (chance(traffic[lane].write_percent)) begin
           valid[0] = 1'b1;
@@ -1090,7 +1134,7 @@ module snap_top_tb;
     bit  waiting;
     int  guard;
     int  resets;
-    order = random_range(0, 2);
+    order = axi_eager ? 0 : random_range(0, 2);
     aw_delay = (order == 2) ? random_range(1, 2) : 0;
     w_delay = (order == 1) ? random_range(1, 2) : 0;
     completed = 1'b0;
@@ -1112,7 +1156,7 @@ module snap_top_tb;
     forever begin
       axi_awvalid = !aw_done && aw_delay == 0;
       axi_wvalid = !w_done && w_delay == 0;
-      axi_bready = aw_done && w_done && chance(75);
+      axi_bready = axi_eager || (aw_done && w_done && chance(75));
       waiting = write_outstanding;
       half_step();
       if (aw_fire) begin
@@ -1126,6 +1170,7 @@ module snap_top_tb;
       if (waiting && b_fire) begin
         response = bresp_seen;
         completed = 1'b1;
+        write_b_cycle = cycle;
         break;
       end
       if (aw_done && w_done && !write_outstanding) begin
@@ -1175,13 +1220,14 @@ module snap_top_tb;
     axi_araddr = address;
     forever begin
       axi_arvalid = !ar_done;
-      axi_rready = ar_done && chance(75);
+      axi_rready = axi_eager || (ar_done && chance(75));
       waiting = read_outstanding;
       half_step();
       if (waiting && r_fire) begin
         data = rdata_seen;
         response = rresp_seen;
         completed = 1'b1;
+        read_r_cycle = cycle;
         break;
       end
       if (ar_fire) begin
@@ -1364,6 +1410,13 @@ module snap_top_tb;
     measure_last = 0;
     measure_start_cycle = 0;
     measure_end_cycle = 0;
+    header_armed = 1'b0;
+    header_first = 0;
+    header_last = 0;
+    header_start_cycle = -1;
+    header_end_cycle = -1;
+    header_start_count = 0;
+    header_end_count = 0;
 
     aw_fire = 1'b0;
     w_fire = 1'b0;
@@ -1380,6 +1433,9 @@ module snap_top_tb;
     aw_blocked = 1'b0;
     w_blocked = 1'b0;
     ar_blocked = 1'b0;
+    axi_eager = 1'b0;
+    write_b_cycle = 0;
+    read_r_cycle = 0;
 
     round_running = 1'b0;
     round_closing = 1'b0;
@@ -1398,6 +1454,7 @@ module snap_top_tb;
     flop_exempt = 1'b0;
 
     traffic_on = 1'b0;
+    run_lanes = 0;
     stall_window = 1'b0;
     set_traffic(30, 20, 32, 8, PATTERN_RANDOM);
     set_responders(2, SR_MAX_LATENCY, 20, 90);
@@ -1423,6 +1480,7 @@ module snap_top_tb;
       report_pending[lane] = 1'b0;
       step_count[lane] = 0;
       fresh_count[lane] = 0;
+      run_count[lane] = 0;
       oneshot_armed[lane] = 1'b0;
       oneshot_last[lane] = 1'b0;
       oneshot_launch[lane] = 0;
@@ -1871,6 +1929,55 @@ module snap_top_tb;
     // Runs
     // ==========================================================================
 
+    // Accesses with address bits 1:0 of 1, 2 and 3 act as at the aligned
+    // address. Nothing has run since the initialization walk, so every
+    // register holds its reset value and every lane is idle.
+    static task address_decode_checks();
+      logic [AXI_DATA_BITS-1:0] value;
+      logic [AXI_DATA_BITS-1:0] expected;
+      logic [1:0]               response;
+      bit                       completed;
+      longint                   accepted;
+      string                    misses;
+
+      axi_eager = 1'b1;
+      for (int index = 0; index <= ROUNDS_DONE / 4; index++) begin
+        expected = (index == STATUS / 4) ? {16'h0, 8'hFF, 8'h00} : 32'h0;
+        misses = "";
+        for (int offset = 1; offset < 4; offset++) begin
+          logic [AXI_ADDR_BITS-1:0] address;
+          address = AXI_ADDR_BITS'(4 * index + offset);
+          axi_read(address, value, response, completed);
+          if (!completed || response !== OKAY || value !== expected) begin
+            misses = {misses, $sformatf(" %03h gave %08h with %02b;", address, value, response)};
+          end
+        end
+        if (misses != "") begin
+          fail($sformatf("reads of register %03h off its aligned address, expected %08h with OKAY:%s",
+                         4 * index, expected, misses));
+        end
+      end
+
+      // Two start bits are rejected, an abort with no round is not
+      for (int offset = 1; offset < 4; offset++) begin
+        logic [AXI_ADDR_BITS-1:0] address;
+        address = AXI_ADDR_BITS'(offset);
+        axi_write(address, START_PRECOPY | START_CLOSING, 4'hF, HOOK_NONE, response, completed, accepted);
+        read_register(STATUS, value);
+        if (!completed || response !== SLVERR || !value[ST_REJECTED] || value[ST_ROUND_ACTIVE]) begin
+          fail($sformatf("control write of 3 at %03h answered %02b, STATUS %08h; expected SLVERR and last_control_rejected",
+                         address, response, value));
+        end
+        axi_write(address, ABORT, 4'hF, HOOK_NONE, response, completed, accepted);
+        read_register(STATUS, value);
+        if (!completed || response !== OKAY || value[ST_REJECTED] || value[ST_ROUND_ACTIVE]) begin
+          fail($sformatf("abort with no round at %03h answered %02b, STATUS %08h; expected OKAY and last_control_rejected low",
+                         address, response, value));
+        end
+      end
+      axi_eager = 1'b0;
+    endtask
+
     static task register_checks();
       logic [AXI_DATA_BITS-1:0] value;
       logic [1:0]               response;
@@ -1928,6 +2035,7 @@ module snap_top_tb;
       set_responders(2, 8, 25, 100);
       jn_ready_percent = 100;
       power_up();
+      address_decode_checks();
       traffic_on = 1'b1;
       register_checks();
 
@@ -2002,6 +2110,7 @@ module snap_top_tb;
       run_round(1'b1, SHORT_ROUND);
       half_reset_closing();
       late_report_closing();
+      gather_rate_rows();
     endtask
 
     // Write latency, on the last memory-write mask of a step. A first round
@@ -2121,6 +2230,7 @@ module snap_top_tb;
       flop_word_writes();
       late_lane_words();
       spread_round();
+      scan_pass_rounds();
     endtask
 
     // Memory writes beside the flop words, once the bitmap is clean. Every
@@ -2175,6 +2285,102 @@ module snap_top_tb;
       wait_cycles(2 * flop_margin);
       run_round(1'b0, SHORT_ROUND);
       traffic_on = 1'b0;
+    endtask
+
+    // One row of the depth-2 gather table: `lanes` busy lanes, each with a run
+    // of 2 * GATHER_STEPS dirty segments and none elsewhere, every request
+    // taken at once and its last beat exactly `latency` clk_half cycles later.
+    // The rate is taken between header beats over the middle half of the
+    // round's segments.
+    static task gather_row(input int latency, input int lanes);
+      logic [AXI_DATA_BITS-1:0] status;
+      longint                   total;
+      real                      value;
+      set_responders(latency, latency, 0, 100);
+      jn_ready_percent = 100;
+      jn_force = -1;
+      set_traffic(0, 0, 0, 0, PATTERN_RUN);
+      run_lanes = lanes;
+      for (int lane = 0; lane < LANES; lane++) begin
+        run_count[lane] = 0;
+      end
+      traffic_on = 1'b1;
+      wait_cycles(4 * GATHER_STEPS + 64);
+      traffic_on = 1'b0;
+      for (int lane = 0; lane < lanes; lane++) begin
+        if (run_count[lane] != GATHER_STEPS) begin
+          fail($sformatf("lane %0d reported %0d of its %0d steps before the gather round", lane, run_count[lane], GATHER_STEPS));
+        end
+      end
+      wait_cycles(64);
+
+      // Measured round
+      total = longint'(lanes) * 2 * GATHER_STEPS;
+      header_first = segments_total + total / 4;
+      header_last = segments_total + 3 * total / 4;
+      header_start_cycle = -1;
+      header_end_cycle = -1;
+      header_armed = 1'b1;
+      start_round(1'b0);
+      wait_round_end(FULL_ROUND, 200, status);
+      finish_round(status);
+      if (header_armed || header_end_count <= header_start_count) begin
+        header_armed = 1'b0;
+        fail($sformatf("gather rate at L = %0d with %0d busy lanes was not measured", latency, lanes));
+      end else begin
+        value = real'(header_end_cycle - header_start_cycle) * 8.0 / real'(header_end_count - header_start_count);
+        note($sformatf("gather rate at depth 2, L = %0d, %0d busy lanes: %0.3f core cycles per 8 segments over %0d segments",
+                       latency, lanes, value, header_end_count - header_start_count));
+        if (value > 18.0) begin
+          fail($sformatf("gather rate at L = %0d with %0d busy lanes is %0.3f core cycles per 8 segments, the limit is 18",
+                         latency, lanes, value));
+        end
+      end
+    endtask
+
+    // The rows of the depth-2 table, on a bitmap that a finished round has
+    // left clean
+    static task gather_rate_rows();
+      traffic_on = 1'b0;
+      wait_cycles(2 * cutoff_margin);
+      run_round(1'b0, SHORT_ROUND);
+      gather_row(6, 4);
+      gather_row(10, 6);
+      gather_row(15, 8);
+      gather_row(4, 4);
+    endtask
+
+    // Pre-copy and closing rounds over clean lanes, with STATUS polled back
+    // to back, from the B transfer of the start to the R transfer of the
+    // first read that shows the round complete
+    static task scan_pass_rounds();
+      logic [AXI_DATA_BITS-1:0] status;
+      longint                   started;
+      longint                   elapsed;
+      traffic_on = 1'b0;
+      jn_ready_percent = 100;
+      wait_cycles(2 * cutoff_margin);
+      run_round(1'b0, SHORT_ROUND);
+      wait_cycles(64);
+      axi_eager = 1'b1;
+      for (int trial = 0; trial < 4; trial++) begin
+        bit    closing;
+        string kind;
+        closing = trial % 2;
+        kind = closing ? "closing" : "pre-copy";
+        start_round(closing);
+        started = write_b_cycle;
+        wait_round_end(SHORT_ROUND, 0, status);
+        elapsed = read_r_cycle - started;
+        note($sformatf("%s round over clean lanes complete %0d core cycles after the start's B transfer", kind, elapsed));
+        if (elapsed > SCAN_ROUND_LIMIT) begin
+          fail($sformatf("%s round over clean lanes took %0d core cycles from the start's B transfer, the limit is %0d",
+                         kind, elapsed, SCAN_ROUND_LIMIT));
+        end
+        finish_round(status);
+        wait_cycles(64);
+      end
+      axi_eager = 1'b0;
     endtask
 
     static task test_reset_core();
