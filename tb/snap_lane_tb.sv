@@ -18,6 +18,16 @@ module snap_lane_tb;
   // outstanding on the state-read port
   localparam int     REQUESTS_MAX    = 4;
 
+  // Depth of the lane under test. A bench built with LANE_READ_DEPTH sets
+  // the lane's depth to it; otherwise the lane keeps its default of 2.
+`ifdef LANE_READ_DEPTH
+  localparam int     READ_DEPTH      = `LANE_READ_DEPTH;
+`define LANE_PARAMETERS #(.READ_BUFFER_DEPTH(READ_DEPTH))
+`else
+  localparam int     READ_DEPTH      = 2;
+`define LANE_PARAMETERS
+`endif
+
   // Minimum reset lengths, in clk_core cycles
   localparam int     CORE_RESET_MIN  = 16;
   localparam int     HALF_RESET_MIN  = 2 * 8;
@@ -45,6 +55,16 @@ module snap_lane_tb;
   localparam longint FAR             = 64'h0FFF_FFFF_FFFF_FFFF;
   localparam int     ERROR_LIMIT     = 20;
   localparam int     ROUND_LIMIT     = 40_000;
+
+  // Gather rate: full words a latency, segments before the window, and a
+  // window of whole words
+  localparam int     RATE_WORDS      = 4;
+  localparam int     RATE_SKIP       = WORD_BITS;
+  localparam int     RATE_WINDOW     = 2 * WORD_BITS;
+  localparam int     RATE_FIRST_WORD = 8;
+
+  // Same-word set masks: steps of each kind
+  localparam int     SAME_WORD_STEPS = 16;
 
   // ==========================================================================
   // Ports of the lane
@@ -97,7 +117,7 @@ module snap_lane_tb;
   logic                        st_idle;
   logic [OWNED_COUNT_BITS-1:0] st_owned_count;
 
-  snap_lane dut (
+  snap_lane `LANE_PARAMETERS dut (
     .clk_core          (clk_core),
     .clk_test          (clk_test),
     .div_sync          (div_sync),
@@ -199,6 +219,9 @@ module snap_lane_tb;
   word_t                       words_open [$];
   int                          request_order [$];
 
+  // Last-beat edges of the requests taken, in clk_half edges
+  longint                      beat_last_due [$];
+
   // Stall samples at the cluster's clk_qtr edges
   int                          stall_run;
   longint                      qtr_edge_last;
@@ -215,6 +238,12 @@ module snap_lane_tb;
   bit                          traffic_on;
   bit                          report_early;
   int                          early_word;
+
+  // One report of the bench's choosing on the next clk_qtr edge
+  bit                          report_once;
+  logic [1:0]                  once_valid;
+  logic [WRITE_ADDR_BITS-1:0]  once_addr0;
+  logic [WRITE_ADDR_BITS-1:0]  once_addr1;
 
   // State-read responder
   typedef struct {
@@ -243,11 +272,15 @@ module snap_lane_tb;
   logic [WORD_INDEX_BITS-1:0]  set_index_before;
   logic [WORD_BITS-1:0]        set_mask_before;
   int                          set_quiet;
+  bit                          set_log_on;
+  logic [WORD_INDEX_BITS-1:0]  set_log_index [$];
+  logic [WORD_BITS-1:0]        set_log_mask  [$];
 
   bit                          scan_active;
   bit                          scan_done;
   int                          scan_next;
   int                          scan_gap;
+  int                          scan_gap_max;
   bit                          scan_offered;
   logic [WORD_INDEX_BITS-1:0]  scan_offer_index;
   logic [WORD_BITS-1:0]        scan_offer_word;
@@ -265,6 +298,10 @@ module snap_lane_tb;
   logic [BEAT_BITS-1:0]        sg_first_beat;
   logic [SEGMENT_BITS-1:0]     sg_first_segment;
   logic [CRC_BITS-1:0]         sg_first_crc;
+
+  // Core edges at which beat 1 of each segment transferred
+  bit                          rate_log_on;
+  longint                      rate_log [$];
 
   // Rounds, aborts and returns
   bit                          round_running;
@@ -489,9 +526,8 @@ module snap_lane_tb;
           (!sr_req_valid || sr_req_segment !== sr_held_segment)) begin
         fail($sformatf("request for segment %0d withdrawn or changed before it was accepted", sr_held_segment));
       end
-      if (sr_fired_before && sr_req_valid) begin
-        fail("a request offered on the clk_half edge right after a transfer");
-      end
+      request_gap: assert (!(sr_fired_before && sr_req_valid))
+        else fail("a request offered on the clk_half edge right after a transfer");
     end
 
     // The lane stops issuing requests after an abort
@@ -531,6 +567,10 @@ module snap_lane_tb;
       return;
     end
     bitmap[bm_set_index] = bitmap[bm_set_index] | bm_set_mask;
+    if (set_log_on) begin
+      set_log_index.push_back(bm_set_index);
+      set_log_mask.push_back(bm_set_mask);
+    end
     for (int b = 0; b < WORD_BITS; b++) begin
       int s;
       if (bm_set_mask[b]) begin
@@ -639,6 +679,9 @@ module snap_lane_tb;
     s = int'(sg_segment);
     data = {sg_data, sg_first_beat};
     segments_total++;
+    if (rate_log_on) begin
+      rate_log.push_back(cycle);
+    end
     if (crc32c_segment(data) !== sg_crc) begin
       fail($sformatf("segment %0d: sg_crc %08h, CRC-32C of the data %08h", s, sg_crc, crc32c_segment(data)));
     end
@@ -690,6 +733,17 @@ module snap_lane_tb;
       return;
     end
     s = int'(sr_req_segment);
+
+    // Outstanding requests, each from its accepting edge through the edge of
+    // its last beat
+    while (beat_last_due.size() > 0 && beat_last_due[0] < half_count) begin
+      void'(beat_last_due.pop_front());
+    end
+    if (!inside_reset(cycle - 1, core_low_edge, core_high_edge, 0, 8)) begin
+      request_depth: assert (beat_last_due.size() < READ_DEPTH)
+        else fail($sformatf("request for segment %0d taken with %0d outstanding, READ_BUFFER_DEPTH is %0d",
+                            s, beat_last_due.size(), READ_DEPTH));
+    end
 
     // A request taken on the edges before rst_core_n reaches the gather gets
     // no data
@@ -944,6 +998,7 @@ module snap_lane_tb;
       end
       beat_queue.push_back('{index: first, data: data[BEAT_BITS-1:0]});
       beat_queue.push_back('{index: second, data: data[SEGMENT_DATA-1:BEAT_BITS]});
+      beat_last_due.push_back(second);
       last_beat_index = second;
     end
     if (beat_queue.size() > 0 && beat_queue[0].index <= next) begin
@@ -975,7 +1030,12 @@ module snap_lane_tb;
     addr0 = WRITE_ADDR_BITS'(random32());
     addr1 = WRITE_ADDR_BITS'(random32());
     flop = '0;
-    if (traffic_on && stall_run <= STALL_REPORT_LIMIT - 1) begin
+    if (report_once) begin
+      valid = once_valid;
+      addr0 = once_addr0;
+      addr1 = once_addr1;
+      report_once = 1'b0;
+    end else if (traffic_on && stall_run <= STALL_REPORT_LIMIT - 1) begin
       if (report_early && stall_run > 0) begin
 
         // Writes into the first words on the edges allowed after the stall,
@@ -1028,7 +1088,7 @@ module snap_lane_tb;
             scan_offer_index = WORD_INDEX_BITS'(scan_next);
             scan_offer_word = bitmap[scan_next];
             bitmap[scan_next] = '0;
-            scan_gap = random_range(0, 3);
+            scan_gap = random_range(0, scan_gap_max);
           end
           scan_next++;
         end
@@ -1536,6 +1596,122 @@ module snap_lane_tb;
     run_round(1'b1, "closing after the quiet times");
   endtask
 
+  // Full words offered back to back, every request accepted at once and
+  // answered with its last beat exactly L clk_half cycles later, and each
+  // segment granted on the cycle after its valid is first seen
+  task automatic measure_rate(input int latency);
+    longint window_core;
+    real    window_half;
+    real    measured;
+    real    required;
+    real    bound;
+    latency_min = latency;
+    latency_max = latency;
+    for (int w = RATE_FIRST_WORD; w < RATE_FIRST_WORD + RATE_WORDS; w++) begin
+      bitmap[w] = '1;
+      for (int b = 0; b < WORD_BITS; b++) begin
+        written[segment_of(WORD_INDEX_BITS'(w), b)] = 1'b1;
+        version[segment_of(WORD_INDEX_BITS'(w), b)]++;
+      end
+    end
+    rate_log.delete();
+    rate_log_on = 1'b1;
+    run_round(1'b0, $sformatf("rate at L = %0d", latency));
+    rate_log_on = 1'b0;
+    if (rate_log.size() < RATE_SKIP + RATE_WINDOW + 1) begin
+      fail($sformatf("gather rate at L = %0d: %0d segments sent, %0d needed for the window",
+                     latency, rate_log.size(), RATE_SKIP + RATE_WINDOW + 1));
+      return;
+    end
+
+    // Either window end may sit half a clk_half cycle off, so allow one cycle over RATE_WINDOW / rate
+    window_core = rate_log[RATE_SKIP + RATE_WINDOW] - rate_log[RATE_SKIP];
+    window_half = real'(window_core) / 2.0;
+    measured = real'(RATE_WINDOW) / window_half;
+    required = real'(READ_DEPTH) / real'(latency + 3);
+    if (required > 0.5) begin
+      required = 0.5;
+    end
+    bound = real'(RATE_WINDOW) / (real'(RATE_WINDOW) / required + 1.0);
+    $display("gather rate: depth %0d, L = %0d: %0d segments in %0.1f clk_half cycles, %0.3f a cycle, specified %0.3f, bound %0.3f",
+             READ_DEPTH, latency, RATE_WINDOW, window_half, measured, required, bound);
+    if (measured < bound) begin
+      fail($sformatf("gather rate at depth %0d and L = %0d is %0.3f segments per clk_half cycle, below %0.3f (specified %0.3f)",
+                     READ_DEPTH, latency, measured, bound, required));
+    end
+  endtask
+
+  task automatic test_gather_rate();
+    int latencies [5];
+    latencies = '{2, 4, 6, 10, 16};
+    set_ready_percent = 100;
+    sr_ready_percent = 100;
+    gap_percent = 0;
+    grant_percent = 100;
+    scan_gap_max = 0;
+    power_up();
+    foreach (latencies[i]) begin
+      measure_rate(latencies[i]);
+      wait_cycles(16);
+    end
+  endtask
+
+  // An idle lane with an empty pending buffer gets one step with two memory
+  // writes into one word, then empty steps. Both writes must leave as one
+  // mask, whether they name two segments or one.
+  task automatic test_same_word();
+    int misses [2];
+    misses = '{0, 0};
+    set_ready_percent = 100;
+    power_up();
+    wait_cycles(64);
+    for (int trial = 0; trial < 2 * SAME_WORD_STEPS; trial++) begin
+      int                   word;
+      int                   first_bit;
+      int                   second_bit;
+      bit                   one_segment;
+      logic [WORD_BITS-1:0] expected;
+      one_segment = trial % 2 == 1;
+      word = (trial < 2) ? 86 : random_range(0, 253);
+      first_bit = (trial < 2) ? 29 : random_range(0, WORD_BITS - 2);
+      second_bit = one_segment ? first_bit : (trial < 2) ? 30 : random_range(first_bit + 1, WORD_BITS - 1);
+      expected = '0;
+      expected[first_bit] = 1'b1;
+      expected[second_bit] = 1'b1;
+      if (wd_stall || !st_idle || bm_set_valid) begin
+        fail($sformatf("same word %0d: the lane is not idle before the step", trial));
+      end
+
+      // Swapped addresses in every other pair of steps, and another word
+      // offset inside the segment when both writes name one segment
+      once_valid = 2'b11;
+      once_addr0 = {8'(word), 6'(first_bit), 3'(0)};
+      once_addr1 = {8'(word), 6'(second_bit), one_segment ? 3'(trial % 8) : 3'(0)};
+      if (trial % 4 >= 2) begin
+        {once_addr0, once_addr1} = {once_addr1, once_addr0};
+      end
+      set_log_index.delete();
+      set_log_mask.delete();
+      set_log_on = 1'b1;
+      report_once = 1'b1;
+      wait_cycles(48 + trial % 4);
+      set_log_on = 1'b0;
+
+      if (set_log_index.size() != 1 || set_log_index[0] != WORD_INDEX_BITS'(word) || set_log_mask[0] != expected) begin
+        misses[one_segment]++;
+        note($sformatf("same word, step %0d: %0d bm_set transfers (first for word %0d, mask %016h), expected one for word %0d with mask %016h",
+                       trial, set_log_index.size(), (set_log_index.size() > 0) ? int'(set_log_index[0]) : -1,
+                       (set_log_mask.size() > 0) ? set_log_mask[0] : '0, word, expected));
+      end
+    end
+    if (misses[0] > 0) begin
+      fail($sformatf("two segments of one word: %0d of %0d steps did not give one mask with both bits", misses[0], SAME_WORD_STEPS));
+    end
+    if (misses[1] > 0) begin
+      fail($sformatf("two writes to one segment: %0d of %0d steps did not give one mask with one bit", misses[1], SAME_WORD_STEPS));
+    end
+  endtask
+
   // ==========================================================================
   // Run selection
   // ==========================================================================
@@ -1620,8 +1796,13 @@ module snap_lane_tb;
     traffic_on = 1'b0;
     report_early = 1'b0;
     early_word = 0;
+    report_once = 1'b0;
+    once_valid = 2'b00;
+    once_addr0 = '0;
+    once_addr1 = '0;
 
     last_beat_index = 0;
+    beat_last_due.delete();
     latency_min = 2;
     latency_max = 8;
     gap_percent = 20;
@@ -1636,10 +1817,14 @@ module snap_lane_tb;
     set_valid_before = 1'b0;
     set_ready_before = 1'b0;
     set_quiet = 0;
+    set_log_on = 1'b0;
+    set_log_index.delete();
+    set_log_mask.delete();
     scan_active = 1'b0;
     scan_done = 1'b0;
     scan_next = 0;
     scan_gap = 0;
+    scan_gap_max = 3;
     scan_offered = 1'b0;
     scan_fire_edge = 0;
     grant_percent = 60;
@@ -1647,6 +1832,8 @@ module snap_lane_tb;
     grant_beat = 0;
     sg_valid_before = 1'b0;
     sg_ready_before = 1'b0;
+    rate_log_on = 1'b0;
+    rate_log.delete();
 
     round_running = 1'b0;
     returning = 1'b0;
@@ -1677,6 +1864,8 @@ module snap_lane_tb;
       "reset_half":  test_reset_half();
       "reset_other": test_reset_other();
       "quiet_time":  test_quiet_time();
+      "gather_rate": test_gather_rate();
+      "same_word":   test_same_word();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     end_test();
