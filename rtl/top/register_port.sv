@@ -124,7 +124,7 @@ module register_port
 
   always_ff @(posedge clk_half) begin
     if (aw_transfer) begin
-      write_control_q <= axi_awaddr == '0;
+      write_control_q <= axi_awaddr[AXI_ADDR_BITS-1:2] == '0;
     end
     if (w_transfer) begin
       write_bits_q   <= axi_wdata[2:0];
@@ -187,7 +187,7 @@ module register_port
   always_ff @(posedge clk_half) begin
     if (ar_transfer) begin
       read_select_q <= axi_araddr[4:2];
-      read_mapped_q <= (int'(axi_araddr[AXI_ADDR_BITS-1:2]) < REGISTER_COUNT) & (axi_araddr[1:0] == 2'b00);
+      read_mapped_q <= int'(axi_araddr[AXI_ADDR_BITS-1:2]) < REGISTER_COUNT;
       read_status_q <= int'(axi_araddr[AXI_ADDR_BITS-1:2]) == STATUS_INDEX;
     end
   end
