@@ -22,8 +22,6 @@ module bitmap_merge
   input  logic                              request_due,
   output logic                              request_granted,
   output logic                              request_passed,
-  output logic                              scan_reading,
-  output logic                              scan_in_flight,
 
   // Read-and-clear result, valid at the end of the clear cycle
   output logic                              capture_valid,
@@ -77,7 +75,6 @@ module bitmap_merge
   logic [1:0]               hold_valid;
   logic [1:0]               granted;
   logic [1:0]               passed;
-  logic [1:0]               reading_scan;
   logic [1:0]               reading_merge;
   logic [1:0]               writing_scan;
   logic [1:0]               writing_merge;
@@ -103,7 +100,7 @@ module bitmap_merge
     logic                 candidate_valid;
     logic [ROW_BITS-1:0]  candidate_row;
     logic [WORD_BITS-1:0] candidate_mask;
-    logic                 candidate_flop;
+    logic                 arrive_flop;
     logic                 request_here;
     logic                 forward;
     logic                 grant_request;
@@ -122,25 +119,26 @@ module bitmap_merge
     assign candidate_valid = hold_valid_q || arrive;
     assign candidate_row   = hold_valid_q ? hold_row_q : set_index[WORD_INDEX_BITS-1:1];
     assign candidate_mask  = hold_valid_q ? hold_mask_q : set_mask;
-    assign candidate_flop  = &candidate_row;
+    assign arrive_flop     = &set_index[WORD_INDEX_BITS-1:1];
     assign request_here    = request_valid && (request_index[0] == 1'(bank));
 
     // Arbitration
     // A read is always followed by its write, so the bank takes a new
     // operation only in a cycle without a read. A mask for the row being
     // read is ORed into the following write instead. The scanner goes
-    // ahead of flop-word masks, and ahead of memory-write masks once its
-    // share is due.
+    // ahead of an arriving flop-word mask only, and ahead of every mask once
+    // its share is due. A held flop-word mask must not wait behind the
+    // scanner, which can claim every free cycle of a bank during a pass,
+    // because a held mask keeps set_ready low for both banks.
     assign forward       = !walk_active_q && read_valid_q && candidate_valid && (candidate_row == read_row_q);
     assign grant_request = !walk_active_q && !read_valid_q && request_here
-                           && (request_due || !candidate_valid || candidate_flop);
+                           && (request_due || (!hold_valid_q && (!arrive || arrive_flop)));
     assign grant_mask    = !walk_active_q && !read_valid_q && !grant_request && candidate_valid;
 
     assign hold_next[bank]     = candidate_valid && !forward && !grant_mask;
     assign hold_valid[bank]    = hold_valid_q;
     assign granted[bank]       = grant_request;
     assign passed[bank]        = grant_mask && request_here;
-    assign reading_scan[bank]  = read_valid_q && read_scan_q;
     assign reading_merge[bank] = read_valid_q && !read_scan_q;
     assign writing_scan[bank]  = write_valid_q && write_scan_q;
     assign writing_merge[bank] = write_valid_q && !write_scan_q;
@@ -235,8 +233,6 @@ module bitmap_merge
   // Only one read-and-clear is in flight, so at most one bank captures
   assign request_granted = |granted;
   assign request_passed  = |passed;
-  assign scan_reading    = |reading_scan;
-  assign scan_in_flight  = |reading_scan || |writing_scan;
 
   assign capture_valid   = |writing_scan;
   assign capture_index   = writing_scan[1] ? {clear_row[1], 1'b1} : {clear_row[0], 1'b0};

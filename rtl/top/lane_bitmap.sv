@@ -35,8 +35,6 @@ module lane_bitmap
   logic                              request_due;
   logic                              request_granted;
   logic                              request_passed;
-  logic                              scan_reading;
-  logic                              scan_in_flight;
 
   logic                              capture_valid;
   logic [WORD_INDEX_BITS-1:0]        capture_index;
@@ -69,8 +67,6 @@ module lane_bitmap
     .request_due     (request_due),
     .request_granted (request_granted),
     .request_passed  (request_passed),
-    .scan_reading    (scan_reading),
-    .scan_in_flight  (scan_in_flight),
     .capture_valid   (capture_valid),
     .capture_index   (capture_index),
     .capture_word    (capture_word),
@@ -122,8 +118,6 @@ module lane_bitmap
     .request_due     (request_due),
     .request_granted (request_granted),
     .request_passed  (request_passed),
-    .scan_reading    (scan_reading),
-    .scan_in_flight  (scan_in_flight),
     .capture_valid   (capture_valid),
     .capture_index   (capture_index),
     .capture_word    (capture_word),
