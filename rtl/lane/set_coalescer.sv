@@ -64,11 +64,33 @@ module set_coalescer
   // Step register
   // ==========================================================================
 
-  logic [1:0]              step_valid_q;
-  logic [SEGMENT_BITS-1:0] step_segment0_q;
-  logic [SEGMENT_BITS-1:0] step_segment1_q;
-  logic [FLOP_GROUPS-1:0]  step_flop_q;
-  logic                    step_live_q;
+  logic [1:0]                 step_valid_q;
+  logic [SEGMENT_BITS-1:0]    step_segment0_q;
+  logic [SEGMENT_BITS-1:0]    step_segment1_q;
+  logic [FLOP_GROUPS-1:0]     step_flop_q;
+  logic                       step_live_q;
+
+  logic [WORD_INDEX_BITS-1:0] step_word0;
+  logic [WORD_INDEX_BITS-1:0] step_word1;
+  logic [WORD_BITS-1:0]       step_bit0;
+  logic [WORD_BITS-1:0]       step_bit1;
+  logic                       step_pair;
+  logic [1:0]                 step_flop_write;
+
+  assign step_word0 = step_segment0_q[BIT_BITS +: WORD_INDEX_BITS];
+  assign step_word1 = step_segment1_q[BIT_BITS +: WORD_INDEX_BITS];
+  assign step_bit0  = WORD_BITS'(1) << step_segment0_q[BIT_BITS-1:0];
+  assign step_bit1  = WORD_BITS'(1) << step_segment1_q[BIT_BITS-1:0];
+
+  // Same-word writes of a step
+  // Two writes to one word leave as one candidate in cycle 1, and a write to
+  // a flop word joins the step's flop report, so no mask of a step leaves
+  // before the step's other bits for its word. The compares sit after the
+  // step register to keep the transfer from the capture register a plain
+  // register-to-register path.
+  assign step_pair          = step_valid_q[0] & step_valid_q[1] & (step_word0 == step_word1);
+  assign step_flop_write[0] = step_valid_q[0] & (step_word0[WORD_INDEX_BITS-1:1] == (WORD_INDEX_BITS-1)'(FLOP_WORD_LOW >> 1));
+  assign step_flop_write[1] = step_valid_q[1] & (step_word1[WORD_INDEX_BITS-1:1] == (WORD_INDEX_BITS-1)'(FLOP_WORD_LOW >> 1));
 
   // Loaded on the core edge after each clk_qtr edge
   always_ff @(posedge clk_core) begin
@@ -77,6 +99,9 @@ module set_coalescer
       step_segment0_q <= report_segment0;
       step_segment1_q <= report_segment1;
       step_flop_q     <= report_flop_dirty;
+    end else if (phase[1] && (step_pair || step_flop_write[1])) begin
+      // Second write taken in cycle 1
+      step_valid_q[1] <= 1'b0;
     end
   end
 
@@ -130,13 +155,13 @@ module set_coalescer
   assign take_return   = (phase[3] | phase[0]) & return_valid & (reserved_q <= COUNT_BITS'(RETURN_LEVEL));
   assign return_accept = take_return;
 
-  assign candidate_valid = take_write0 | take_write1 | take_return;
+  assign candidate_valid = (take_write0 & ~step_flop_write[0]) | take_write1 | take_return;
 
-  assign candidate_index = ({WORD_INDEX_BITS{take_write0}} & step_segment0_q[BIT_BITS +: WORD_INDEX_BITS])
-                         | ({WORD_INDEX_BITS{take_write1}} & step_segment1_q[BIT_BITS +: WORD_INDEX_BITS])
+  assign candidate_index = ({WORD_INDEX_BITS{take_write0}} & step_word0)
+                         | ({WORD_INDEX_BITS{take_write1}} & step_word1)
                          | ({WORD_INDEX_BITS{take_return}} & return_index);
-  assign candidate_mask  = ({WORD_BITS{take_write0}} & (WORD_BITS'(1) << step_segment0_q[BIT_BITS-1:0]))
-                         | ({WORD_BITS{take_write1}} & (WORD_BITS'(1) << step_segment1_q[BIT_BITS-1:0]))
+  assign candidate_mask  = ({WORD_BITS{take_write0}} & step_bit0)
+                         | ({WORD_BITS{take_write1 | (take_write0 & step_pair)}} & step_bit1)
                          | ({WORD_BITS{take_return}} & return_mask);
 
   always_comb begin
@@ -262,15 +287,23 @@ module set_coalescer
   logic                      step_merge;
   logic [1:0][WORD_BITS-1:0] flop_report;
   logic [1:0]                flop_report_any;
+  logic [1:0]                flop_write0;
+  logic [1:0]                flop_write1;
+  logic [1:0]                flop_report_memory;
 
   assign step_merge = phase[1] & step_live_q;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      flop_report[k]     = {WORD_BITS{step_merge}} & step_flop_q[k*WORD_BITS +: WORD_BITS];
-      flop_report_any[k] = |flop_report[k];
-      flop_keep[k]       = flop_valid_q[k] & ~flop_sent[k];
-      flop_merge[k]      = candidate_valid_q & candidate_flop_q[k];
+      flop_write0[k]        = step_merge & step_flop_write[0] & (step_word0[0] == k[0]);
+      flop_write1[k]        = step_merge & step_flop_write[1] & (step_word1[0] == k[0]);
+      flop_report_memory[k] = flop_write0[k] | flop_write1[k];
+      flop_report[k]        = ({WORD_BITS{step_merge}}     & step_flop_q[k*WORD_BITS +: WORD_BITS])
+                            | ({WORD_BITS{flop_write0[k]}} & step_bit0)
+                            | ({WORD_BITS{flop_write1[k]}} & step_bit1);
+      flop_report_any[k]    = (step_merge & (|step_flop_q[k*WORD_BITS +: WORD_BITS])) | flop_report_memory[k];
+      flop_keep[k]          = flop_valid_q[k] & ~flop_sent[k];
+      flop_merge[k]         = candidate_valid_q & candidate_flop_q[k];
     end
   end
 
@@ -280,7 +313,7 @@ module set_coalescer
       flop_memory_q <= '0;
     end else begin
       flop_valid_q  <= flop_keep | flop_merge | flop_report_any;
-      flop_memory_q <= (flop_keep & flop_memory_q) | flop_merge;
+      flop_memory_q <= (flop_keep & flop_memory_q) | flop_merge | flop_report_memory;
     end
   end
 
@@ -367,15 +400,19 @@ module set_coalescer
   // Reservation, stall and drain
   // ==========================================================================
 
-  // Entries are reserved when a step or a return is taken and released when
-  // a candidate merges, bypasses or leaves the buffer.
+  // Entries are reserved when a step or a return is taken, one for each
+  // general candidate, and released when a candidate merges, bypasses or
+  // leaves the buffer.
   logic [COUNT_BITS-1:0] reserve_count;
   logic [COUNT_BITS-1:0] release_count;
   logic [COUNT_BITS-1:0] step_count;
+  logic [1:0]            step_general;
   logic                  candidate_release;
   logic                  settled_q;
 
-  assign step_count        = COUNT_BITS'(step_valid_q[0]) + COUNT_BITS'(step_valid_q[1]);
+  assign step_general[0]   = step_valid_q[0] & ~step_flop_write[0];
+  assign step_general[1]   = step_valid_q[1] & ~step_flop_write[1] & ~step_pair;
+  assign step_count        = COUNT_BITS'(step_general[0]) + COUNT_BITS'(step_general[1]);
   assign reserve_count     = step_merge ? step_count : COUNT_BITS'(take_return);
   assign candidate_release = candidate_valid_q & ~allocate;
   assign release_count     = COUNT_BITS'(candidate_release) + COUNT_BITS'(dequeue_head);
