@@ -1,5 +1,5 @@
 // ============================================================================
-// crc32c_engine.sv  Two-stage CRC-32C over 256-bit segment beats
+// crc32c_engine.sv  CRC-32C over 256-bit segment beats
 // ============================================================================
 
 module crc32c_engine
@@ -9,7 +9,6 @@ module crc32c_engine
   localparam int READ_SLOT_BITS    = (READ_BUFFER_DEPTH > 1) ? $clog2(READ_BUFFER_DEPTH) : 1
 ) (
   input  logic                       clk_half,
-  input  logic                       reset_n,
 
   // Beat written into the read buffer on the previous edge
   input  logic                       written_valid,
@@ -20,9 +19,7 @@ module crc32c_engine
   // Result into the read buffer
   output logic                       crc_write,
   output logic [READ_SLOT_BITS-1:0]  crc_slot,
-  output logic [CRC_BITS-1:0]        crc_value,
-  output logic                       fill_done,
-  output logic [READ_SLOT_BITS-1:0]  fill_slot
+  output logic [CRC_BITS-1:0]        crc_value
 );
 
   // Castagnoli polynomial, reflected; byte 0 first, each byte LSB first
@@ -73,72 +70,32 @@ module crc32c_engine
 
   logic [CRC_BITS-1:0] data_term;
   logic [CRC_BITS-1:0] state_term;
-
-  // ==========================================================================
-  // Stage 1: data term
-  // ==========================================================================
-
-  logic                      data_valid_q;
-  logic                      data_last_q;
-  logic [READ_SLOT_BITS-1:0] data_slot_q;
-  logic [CRC_BITS-1:0]       data_term_q;
-
-  always_ff @(posedge clk_half) begin
-    if (!reset_n) begin
-      data_valid_q <= 1'b0;
-    end else begin
-      data_valid_q <= written_valid;
-    end
-  end
-
-  always_comb begin
-    for (int j = 0; j < CRC_BITS; j++) begin
-      data_term[j] = ^(check_data & DATA_MATRIX[j*BEAT_BITS +: BEAT_BITS]);
-    end
-  end
-
-  always_ff @(posedge clk_half) begin
-    if (written_valid) begin
-      data_last_q <= written_last;
-      data_slot_q <= written_slot;
-      data_term_q <= data_term;
-    end
-  end
-
-  // ==========================================================================
-  // Stage 2: state term
-  // ==========================================================================
-
   logic [CRC_BITS-1:0] state_q;
 
-  always_ff @(posedge clk_half) begin
-    if (data_valid_q && !data_last_q) begin
-      state_q <= INITIAL_ADVANCED ^ data_term_q;
-    end
-  end
-
   always_comb begin
     for (int j = 0; j < CRC_BITS; j++) begin
+      data_term[j]  = ^(check_data & DATA_MATRIX[j*BEAT_BITS +: BEAT_BITS]);
       state_term[j] = ^(state_q & STATE_MATRIX[j*CRC_BITS +: CRC_BITS]);
     end
   end
 
-  assign crc_write = data_valid_q & data_last_q;
-  assign crc_slot  = data_slot_q;
-  assign crc_value = ~(state_term ^ data_term_q);
+  // ==========================================================================
+  // Beat 0: state
+  // ==========================================================================
 
   always_ff @(posedge clk_half) begin
-    if (!reset_n) begin
-      fill_done <= 1'b0;
-    end else begin
-      fill_done <= crc_write;
+    if (written_valid && !written_last) begin
+      state_q <= INITIAL_ADVANCED ^ data_term;
     end
   end
 
-  always_ff @(posedge clk_half) begin
-    if (crc_write) begin
-      fill_slot <= data_slot_q;
-    end
-  end
+  // ==========================================================================
+  // Beat 1: result
+  // ==========================================================================
+
+  // The result is written on the edge after the last beat
+  assign crc_write = written_valid & written_last;
+  assign crc_slot  = written_slot;
+  assign crc_value = ~(state_term ^ data_term);
 
 endmodule

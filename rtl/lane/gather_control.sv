@@ -23,6 +23,7 @@ module gather_control
 
   // State-read side (clk_half registers in, clk_core registers out)
   input  logic                          request_taken,
+  input  logic                          request_waiting,
   input  logic                          port_quiet,
   input  logic                          fill_done,
   input  logic [READ_SLOT_BITS-1:0]     fill_slot,
@@ -32,9 +33,8 @@ module gather_control
 
   // Segment sender
   output logic [READ_BUFFER_DEPTH-1:0]  send_select,
-  output logic                          send_ready,
+  output logic                          send_start,
   output logic [SEGMENT_BITS-1:0]       send_segment,
-  input  logic                          send_done,
   input  logic                          sending,
 
   // Returned segments to the coalescer
@@ -63,10 +63,13 @@ module gather_control
   // Crossing registers
   // ==========================================================================
 
-  // Gather state changes only on the core edge after a clk_half edge, never
-  // on a clk_half edge itself. The same edges take the clk_half events, which
-  // are used one clk_half cycle later.
+  // The offer and the allocation change only on the core edge after a
+  // clk_half edge, never on a clk_half edge itself. The same edges take the
+  // clk_half events, which act on the next such edge. A take is then seen
+  // before the request register can take again, and fill_done, which comes
+  // one clk_half cycle ahead of the CRC, finds the CRC in the read buffer.
   logic                      taken_q;
+  logic                      waiting_q;
   logic                      filled_q;
   logic [READ_SLOT_BITS-1:0] filled_slot_q;
   logic                      half_reset_q;
@@ -74,6 +77,7 @@ module gather_control
   always_ff @(posedge clk_core) begin
     if (update_phase) begin
       taken_q       <= request_taken;
+      waiting_q     <= request_waiting;
       filled_q      <= fill_done;
       filled_slot_q <= fill_slot;
     end
@@ -131,7 +135,10 @@ module gather_control
   logic [WORD_BITS-1:0]       word_rest_q;
   logic [WORD_INDEX_BITS-1:0] word_index_q;
   logic                       word_return_q;
+  logic [WORD_INDEX_BITS-1:0] offer_index_q;
   logic [BIT_BITS-1:0]        offer_bit_q;
+  logic                       offer_in_word_q;
+  logic                       offer_return_q;
   logic                       scan_take;
   logic                       rest_any;
   logic [WORD_BITS-1:0]       lower_any;
@@ -140,8 +147,10 @@ module gather_control
   logic [BIT_BITS-1:0]        lowest_bit_q;
   logic                       rest_any_q;
   logic                       offer_fold;
+  logic                       offer_apart;
   logic [WORD_BITS-1:0]       offer_mask;
   logic                       word_return_accept;
+  logic                       offer_return_accept;
 
   assign scan_take = bm_scan_valid & bm_scan_ready;
   assign rest_any  = |word_rest_q;
@@ -171,9 +180,11 @@ module gather_control
     rest_any_q   <= rest_any & ~word_return_accept;
   end
 
-  // An open offer that was not taken goes back into the word
-  assign offer_fold = offer_open_q & ~taken_q;
-  assign offer_mask = {WORD_BITS{offer_fold}} & (WORD_BITS'(1) << offer_bit_q);
+  // An open offer that was not taken goes back into its word, or returns on
+  // its own once the next word has been taken behind it
+  assign offer_fold  = offer_open_q & ~taken_q & offer_in_word_q;
+  assign offer_apart = offer_open_q & ~taken_q & ~offer_in_word_q;
+  assign offer_mask  = {WORD_BITS{offer_fold}} & (WORD_BITS'(1) << offer_bit_q);
 
   // ==========================================================================
   // Slots
@@ -198,6 +209,7 @@ module gather_control
   logic                      allocate;
   logic [READ_SLOT_BITS-1:0] alloc_next;
   logic                      offer_slot_free;
+  logic                      send_filled;
 
   assign allocate   = update_phase & taken_q;
   assign alloc_next = allocate ? next_slot(alloc_slot) : alloc_slot;
@@ -205,12 +217,13 @@ module gather_control
   // A returned slot is freed once its set mask has gone to the coalescer and
   // its read data has arrived. After rst_half_n no data arrives, so the slot
   // counts as filled at once.
-  assign discard = ~update_phase & ~sending & slot_busy_q[send_slot] & slot_returned_q[send_slot]
+  assign discard = ~update_phase & slot_busy_q[send_slot] & slot_returned_q[send_slot]
                  & slot_filled_q[send_slot] & ~slot_return_q[send_slot];
 
-  assign word_return_accept = return_accept & word_return_q;
+  assign word_return_accept  = return_accept & word_return_q;
+  assign offer_return_accept = return_accept & ~word_return_q & offer_return_q;
 
-  // Lowest slot waiting to return, when the word is not returning
+  // Lowest slot waiting to return, after the word and the offer
   always_comb begin
     return_pick = '0;
     for (int s = DEPTH - 1; s >= 0; s--) begin
@@ -219,7 +232,7 @@ module gather_control
         return_pick[s] = 1'b1;
       end
     end
-    if (word_return_q) begin
+    if (word_return_q || offer_return_q) begin
       return_pick = '0;
     end
   end
@@ -228,16 +241,24 @@ module gather_control
     for (int s = 0; s < DEPTH; s++) begin
       slot_allocate[s]   = allocate & (alloc_slot == READ_SLOT_BITS'(s));
       slot_busy_after[s] = slot_busy_q[s] | slot_allocate[s];
-      slot_mark[s]       = return_mark & slot_busy_after[s] & (slot_allocate[s] | ~slot_returned_q[s])
-                         & ~(sending & (send_slot == READ_SLOT_BITS'(s)));
-      slot_dead[s]       = dead_mark & slot_busy_after[s] & ~(sending & (send_slot == READ_SLOT_BITS'(s)));
+      slot_mark[s]       = return_mark & slot_busy_after[s] & (slot_allocate[s] | ~slot_returned_q[s]);
+      slot_dead[s]       = dead_mark & slot_busy_after[s];
       slot_fill[s]       = update_phase & filled_q & (filled_slot_q == READ_SLOT_BITS'(s));
-      slot_free[s]       = (send_done | discard) & (send_slot == READ_SLOT_BITS'(s));
+      slot_free[s]       = (send_start | discard) & (send_slot == READ_SLOT_BITS'(s));
       slot_accept[s]     = return_accept & return_pick[s];
     end
   end
 
-  assign offer_slot_free = ~slot_busy_after[alloc_next];
+  // The sender takes the slot at the send pointer whole, CRC included, once
+  // it is idle, which frees the slot on that edge. A return marks the slots
+  // instead, so no segment leaves on the marking edge.
+  assign send_filled = slot_filled_q[send_slot] | slot_fill[send_slot];
+  assign send_start  = ~sending & ~return_mark & slot_busy_q[send_slot] & ~slot_returned_q[send_slot]
+                     & send_filled;
+
+  // A slot that the sender takes on this edge gets no beat before the next
+  // request's acceptance, so the offer may name it at once
+  assign offer_slot_free = ~slot_busy_after[alloc_next] | (send_start & (send_slot == alloc_next));
 
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
@@ -273,7 +294,7 @@ module gather_control
         end
       end
       alloc_slot <= alloc_next;
-      if (send_done || discard) begin
+      if (send_start || discard) begin
         send_slot   <= next_slot(send_slot);
         send_select <= DEPTH'({send_select, send_select[DEPTH-1]});
       end
@@ -288,7 +309,6 @@ module gather_control
     end
   end
 
-  assign send_ready   = slot_busy_q[send_slot] & slot_filled_q[send_slot] & ~slot_returned_q[send_slot];
   assign send_segment = slot_segment_q[send_slot];
 
   // ==========================================================================
@@ -300,50 +320,69 @@ module gather_control
   logic offer_refill;
 
   assign offer_refill = update_phase & (taken_q | ~offer_valid) & ~return_wait_q & ~return_start
-                      & ~word_return_q & rest_any_q & offer_slot_free;
+                      & ~word_return_q & ~offer_return_q & rest_any_q & offer_slot_free;
 
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
       word_rest_q   <= '0;
       word_return_q <= 1'b0;
-      offer_valid   <= 1'b0;
     end else if (word_return_accept) begin
       word_rest_q   <= '0;
       word_return_q <= 1'b0;
     end else if (scan_take) begin
       word_rest_q   <= bm_scan_word;
-    end else if (return_start) begin
-      offer_valid   <= 1'b0;
     end else if (return_mark) begin
       word_rest_q   <= word_rest_q | offer_mask;
       word_return_q <= rest_any | offer_fold;
-    end else if (update_phase && (taken_q || !offer_valid)) begin
-      offer_valid   <= offer_refill;
-      if (offer_refill) begin
-        word_rest_q <= word_rest_q & ~(WORD_BITS'(1) << lowest_bit_q);
-      end
+    end else if (offer_refill) begin
+      word_rest_q   <= word_rest_q & ~(WORD_BITS'(1) << lowest_bit_q);
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (scan_take) begin
-      word_index_q <= bm_scan_index;
-    end
-    if (offer_refill) begin
-      offer_bit_q <= lowest_bit_q;
+    if (!reset_n) begin
+      offer_valid    <= 1'b0;
+      offer_return_q <= 1'b0;
+    end else begin
+      if (return_start) begin
+        offer_valid <= 1'b0;
+      end else if (update_phase && (taken_q || !offer_valid)) begin
+        offer_valid <= offer_refill;
+      end
+      if (return_mark && offer_apart) begin
+        offer_return_q <= 1'b1;
+      end else if (offer_return_accept) begin
+        offer_return_q <= 1'b0;
+      end
     end
   end
 
-  assign offer_segment = {word_index_q, offer_bit_q};
+  // The next word may be taken while the last bit of this one is still
+  // offered, so the offer keeps its own word index
+  always_ff @(posedge clk_core) begin
+    if (scan_take) begin
+      word_index_q    <= bm_scan_index;
+      offer_in_word_q <= 1'b0;
+    end
+    if (offer_refill) begin
+      offer_index_q   <= word_index_q;
+      offer_bit_q     <= lowest_bit_q;
+      offer_in_word_q <= 1'b1;
+    end
+  end
+
+  assign offer_segment = {offer_index_q, offer_bit_q};
 
   // Ready only in the cycle before an update edge, when the word is empty,
-  // and never in the state-read quiet time after a reset
+  // and never in the state-read quiet time after a reset. The word's last
+  // bit may still be offered, but only while no earlier request waits at
+  // the port, so that at most one bit is left unrequested.
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
       bm_scan_ready <= 1'b0;
     end else begin
       bm_scan_ready <= ~update_phase & round_active & ~half_reset_q & ~abort_seen & ~return_wait_q
-                     & ~port_quiet & ~word_return_q & ~rest_any & ~offer_valid;
+                     & ~port_quiet & ~word_return_q & ~rest_any & (~offer_valid | ~waiting_q);
     end
   end
 
@@ -354,13 +393,13 @@ module gather_control
   logic [SEGMENT_BITS-1:0] return_segment;
 
   always_comb begin
-    return_segment = '0;
+    return_segment = {SEGMENT_BITS{offer_return_q}} & offer_segment;
     for (int s = 0; s < DEPTH; s++) begin
       return_segment = return_segment | ({SEGMENT_BITS{return_pick[s]}} & slot_segment_q[s]);
     end
   end
 
-  assign return_valid = word_return_q | (|slot_return_q);
+  assign return_valid = word_return_q | offer_return_q | (|slot_return_q);
   assign return_index = word_return_q ? word_index_q : return_segment[SEGMENT_BITS-1 -: WORD_INDEX_BITS];
   assign return_mask  = word_return_q ? word_rest_q  : (WORD_BITS'(1) << return_segment[BIT_BITS-1:0]);
 
@@ -387,7 +426,7 @@ module gather_control
       end
     end
     slot_owned = slot_busy_q & ~slot_returned_q;
-    slot_count = SLOT_COUNT_BITS'(offer_valid | offer_open_q);
+    slot_count = SLOT_COUNT_BITS'(offer_valid | offer_open_q | offer_return_q) + SLOT_COUNT_BITS'(sending);
     for (int s = 0; s < DEPTH; s++) begin
       slot_count = slot_count + SLOT_COUNT_BITS'(slot_owned[s]) + SLOT_COUNT_BITS'(slot_return_q[s]);
     end
@@ -410,8 +449,8 @@ module gather_control
       st_idle        <= 1'b1;
       st_owned_count <= '0;
     end else begin
-      st_idle        <= ~scan_take & ~rest_any & ~offer_valid & ~offer_open_q & ~word_return_q
-                      & ~|slot_busy_q & ~|slot_return_q;
+      st_idle        <= ~scan_take & ~rest_any & ~offer_valid & ~offer_open_q & ~offer_return_q
+                      & ~word_return_q & ~|slot_busy_q & ~|slot_return_q & ~sending;
       st_owned_count <= owned_count;
     end
   end

@@ -33,7 +33,11 @@ module gather_port
   output logic                            written_valid,
   output logic [READ_SLOT_BITS-1:0]       written_slot,
   output logic                            written_last,
-  output logic [2*READ_BUFFER_DEPTH-1:0]  written_select
+  output logic [2*READ_BUFFER_DEPTH-1:0]  written_select,
+
+  // Segments whose CRC reaches the read buffer on the next edge
+  output logic                            fill_done,
+  output logic [READ_SLOT_BITS-1:0]       fill_slot
 );
 
   localparam int DEPTH            = READ_BUFFER_DEPTH;
@@ -141,6 +145,7 @@ module gather_port
       beat_q        <= 1'b0;
       fill_slot_q   <= alloc_slot;
       written_valid <= 1'b0;
+      fill_done     <= 1'b0;
     end else begin
       outstanding_q <= outstanding_q + OUTSTANDING_BITS'(request_sent) - OUTSTANDING_BITS'(segment_done);
       if (beat_write) begin
@@ -150,6 +155,7 @@ module gather_port
         fill_slot_q <= next_slot(fill_slot_q);
       end
       written_valid <= beat_write;
+      fill_done     <= segment_done;
     end
   end
 
@@ -164,5 +170,7 @@ module gather_port
       end
     end
   end
+
+  assign fill_slot = written_slot;
 
 endmodule

@@ -27,8 +27,7 @@ module read_buffer
 
   // Sender read port (clk_core)
   input  logic [READ_BUFFER_DEPTH-1:0]    send_select,
-  input  logic                            send_index,
-  output logic [BEAT_BITS-1:0]            send_data,
+  output logic [1:0][BEAT_BITS-1:0]       send_data,
   output logic [CRC_BITS-1:0]             send_crc
 );
 
@@ -57,13 +56,15 @@ module read_buffer
 
   // Read ports
   // The sender port is a clk_half to clk_core transfer, so it stays a single
-  // AND-OR level in front of the sender's registers.
+  // AND-OR level in front of the sender's registers. It reads both beats of
+  // the slot at once, because the slot is free for new beats once the sender
+  // has taken it.
   always_comb begin
     check_data = '0;
     send_data  = '0;
     for (int b = 0; b < BEATS; b++) begin
-      check_data = check_data | ({BEAT_BITS{check_select[b]}} & beat_q[b]);
-      send_data  = send_data  | ({BEAT_BITS{send_select[b / 2] && (send_index == ((b % 2) == 1))}} & beat_q[b]);
+      check_data       = check_data       | ({BEAT_BITS{check_select[b]}} & beat_q[b]);
+      send_data[b % 2] = send_data[b % 2] | ({BEAT_BITS{send_select[b / 2]}} & beat_q[b]);
     end
     send_crc = '0;
     for (int s = 0; s < DEPTH; s++) begin

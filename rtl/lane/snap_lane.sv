@@ -160,7 +160,6 @@ module snap_lane
   // which keeps zero-delay simulation free of races at coinciding edges.
   logic [3:0] phase_q;
   logic       post_half_phase;
-  logic       pre_half_phase;
 
   always_ff @(posedge core_clock) begin
     phase_q[0] <= quarter_edge_next;
@@ -170,7 +169,6 @@ module snap_lane
   end
 
   assign post_half_phase = phase_q[0] | phase_q[2];
-  assign pre_half_phase  = phase_q[1] | phase_q[3];
 
   // ==========================================================================
   // Round control inputs
@@ -262,42 +260,41 @@ module snap_lane
   logic                         fill_done;
   logic [READ_SLOT_BITS-1:0]    fill_slot;
   logic [READ_BUFFER_DEPTH-1:0] send_select;
-  logic                         send_ready;
+  logic                         send_start;
   logic [SEGMENT_BITS-1:0]      send_segment;
-  logic                         send_done;
   logic                         sending;
 
   gather_control #(
     .READ_BUFFER_DEPTH (READ_BUFFER_DEPTH)
   ) u_gather_control (
-    .clk_core       (core_clock),
-    .reset_n        (core_reset_n),
-    .update_phase   (post_half_phase),
-    .half_reset_n   (half_reset_n),
-    .round_active   (round_active_q),
-    .abort          (abort_q),
-    .bm_scan_valid  (bm_scan_valid),
-    .bm_scan_ready  (bm_scan_ready),
-    .bm_scan_index  (bm_scan_index),
-    .bm_scan_word   (bm_scan_word),
-    .request_taken  (request_taken),
-    .port_quiet     (port_quiet),
-    .fill_done      (fill_done),
-    .fill_slot      (fill_slot),
-    .offer_valid    (offer_valid),
-    .offer_segment  (offer_segment),
-    .alloc_slot     (alloc_slot),
-    .send_select    (send_select),
-    .send_ready     (send_ready),
-    .send_segment   (send_segment),
-    .send_done      (send_done),
-    .sending        (sending),
-    .return_valid   (return_valid),
-    .return_index   (return_index),
-    .return_mask    (return_mask),
-    .return_accept  (return_accept),
-    .st_idle        (st_idle),
-    .st_owned_count (st_owned_count)
+    .clk_core        (core_clock),
+    .reset_n         (core_reset_n),
+    .update_phase    (post_half_phase),
+    .half_reset_n    (half_reset_n),
+    .round_active    (round_active_q),
+    .abort           (abort_q),
+    .bm_scan_valid   (bm_scan_valid),
+    .bm_scan_ready   (bm_scan_ready),
+    .bm_scan_index   (bm_scan_index),
+    .bm_scan_word    (bm_scan_word),
+    .request_taken   (request_taken),
+    .request_waiting (sr_req_valid),
+    .port_quiet      (port_quiet),
+    .fill_done       (fill_done),
+    .fill_slot       (fill_slot),
+    .offer_valid     (offer_valid),
+    .offer_segment   (offer_segment),
+    .alloc_slot      (alloc_slot),
+    .send_select     (send_select),
+    .send_start      (send_start),
+    .send_segment    (send_segment),
+    .sending         (sending),
+    .return_valid    (return_valid),
+    .return_index    (return_index),
+    .return_mask     (return_mask),
+    .return_accept   (return_accept),
+    .st_idle         (st_idle),
+    .st_owned_count  (st_owned_count)
   );
 
   logic                           port_reset_n;
@@ -331,7 +328,9 @@ module snap_lane
     .written_valid  (written_valid),
     .written_slot   (written_slot),
     .written_last   (written_last),
-    .written_select (written_select)
+    .written_select (written_select),
+    .fill_done      (fill_done),
+    .fill_slot      (fill_slot)
   );
 
   // ==========================================================================
@@ -347,21 +346,17 @@ module snap_lane
     .READ_BUFFER_DEPTH (READ_BUFFER_DEPTH)
   ) u_crc (
     .clk_half      (half_clock),
-    .reset_n       (port_reset_n),
     .written_valid (written_valid),
     .written_slot  (written_slot),
     .written_last  (written_last),
     .check_data    (check_data),
     .crc_write     (crc_write),
     .crc_slot      (crc_slot),
-    .crc_value     (crc_value),
-    .fill_done     (fill_done),
-    .fill_slot     (fill_slot)
+    .crc_value     (crc_value)
   );
 
-  logic                 send_index;
-  logic [BEAT_BITS-1:0] send_data;
-  logic [CRC_BITS-1:0]  send_crc;
+  logic [1:0][BEAT_BITS-1:0] send_data;
+  logic [CRC_BITS-1:0]       send_crc;
 
   read_buffer #(
     .READ_BUFFER_DEPTH (READ_BUFFER_DEPTH)
@@ -377,7 +372,6 @@ module snap_lane
     .check_select (written_select),
     .check_data   (check_data),
     .send_select  (send_select),
-    .send_index   (send_index),
     .send_data    (send_data),
     .send_crc     (send_crc)
   );
@@ -389,13 +383,10 @@ module snap_lane
   segment_sender u_sender (
     .clk_core     (core_clock),
     .reset_n      (core_reset_n),
-    .start_phase  (pre_half_phase),
-    .send_ready   (send_ready),
+    .send_start   (send_start),
     .send_segment (send_segment),
-    .send_index   (send_index),
     .send_data    (send_data),
     .send_crc     (send_crc),
-    .send_done    (send_done),
     .sending      (sending),
     .sg_valid     (sg_valid),
     .sg_ready     (sg_ready),
