@@ -13,9 +13,10 @@ set rtl_files [concat \
   [lsort [glob rtl/common/*.sv]] \
   [lsort [glob rtl/lane/*.sv]]]
 
-set synth_macros     {}
-set synth_blackboxes {}
-set hard_blocks      {}
+set synth_macros           {}
+set synth_blackboxes       {}
+set synth_separate_modules {crc32c_engine}
+set hard_blocks            {}
 
 # Flattened register names, as read_slang gives them
 set keep_registers {

@@ -16,9 +16,10 @@ set rtl_files [concat \
   [lsort [glob rtl/top/*.sv]] \
   [lsort [glob rtl/lane/*.sv]]]
 
-set synth_macros     {fakeram7_128x64 fakeram_256x128 fakeram_256x64}
-set synth_blackboxes {snap_lane}
-set hard_blocks      {snap_lane}
+set synth_macros           {fakeram7_128x64 fakeram_256x128 fakeram_256x64}
+set synth_blackboxes       {snap_lane}
+set synth_separate_modules {}
+set hard_blocks            {snap_lane}
 
 # Flattened register names, as read_slang gives them
 # u_round.ctl_abort_q holds one copy for each lane, which would otherwise

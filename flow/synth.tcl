@@ -25,6 +25,9 @@ foreach macro $synth_macros {
 }
 
 set slang_args [list --top $design_name --ignore-assertions]
+if {[llength $synth_separate_modules]} {
+  lappend slang_args --keep-hierarchy
+}
 foreach module $synth_blackboxes {
   lappend slang_args --blackboxed-module $module
 }
@@ -45,6 +48,12 @@ foreach pattern $keep_registers {
 # No adder map and no early ABC pass, so that the final ABC run maps every
 # adder for delay across the three flavours; the kit's FAx1 and HAxp5 are
 # too slow at this period.
+# Modules with wide XOR trees are mapped in an ABC run of their own. On the
+# flattened lane, SOP balancing rebuilt the CRC's trees from AND-OR gates and
+# grew the lane by a third.
+foreach module $synth_separate_modules {
+  setattr -mod -set keep_hierarchy 1 $module*
+}
 synth -top $design_name -flatten -noabc \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
@@ -83,6 +92,8 @@ abc -script $::env(FLOW_HOME)/scripts/abc_speed.script \
   {*}$liberty_args {*}$dont_use_args \
   -constr $constraint_file -D $abc_delay_ps
 
+setattr -mod -unset keep_hierarchy
+flatten
 splitnets
 opt_clean -purge
 
