@@ -50,4 +50,37 @@ ci:
 	$(MAKE) ci-early-lane ci-early-top check-floorplan-lane check-floorplan-test \
 	  check-utilization-lane check-outline-lane check-threshold-lane check-xstate-rtl \
 	  check-utilization-test check-outline-test check-threshold-test check-xstate-test \
-	  crossing-report-test pending-cover-test LANE_PLACED=$(BUILD)/snap_lane/4_1_ci_global.odb
+	  crossing-report-test pending-cover-test lane-depths LANE_PLACED=$(BUILD)/snap_lane/4_1_ci_global.odb
+
+# ============================================================================
+# Lane bench at the other accepted depths
+# ============================================================================
+
+# The gather rate at READ_BUFFER_DEPTH 1 and 4, each its own elaboration.
+# These stay out of the sign-off's benches, whose mutant runs read the RTL
+# without its parameters.
+VERILATOR    ?= verilator
+DEPTH_OUT    := $(BUILD)/tests/lane_depth
+LANE_DEPTHS  := 1 4
+DEPTH_BENCH  := model/snap_model_pkg.sv tb/snap_lane_tb.sv
+
+.PHONY: lane-depths
+
+lane-depths: | $(BUILD)/lib/.unpacked
+	@mkdir -p $(DEPTH_OUT)
+	@$(PYTHON) scripts/liberty_cells.py --output $(DEPTH_OUT)/cells.v \
+	  --liberty $(wildcard $(BUILD)/lib/asap7sc7p5t_*_SS_nldm_*.lib) --used $(RTL_snap_lane)
+	@for depth in $(LANE_DEPTHS); do \
+	  mkdir -p $(DEPTH_OUT)/$$depth; \
+	  $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	    -DLANE_READ_DEPTH=$$depth --top-module snap_lane_tb -Mdir $(DEPTH_OUT)/$$depth/obj \
+	    $(RTL_snap_lane) $(DEPTH_OUT)/cells.v $(DEPTH_BENCH) > $(DEPTH_OUT)/$$depth/build.log 2>&1 \
+	    || { tail -n 20 $(DEPTH_OUT)/$$depth/build.log; exit 1; }; \
+	  timeout 300 $(DEPTH_OUT)/$$depth/obj/Vsnap_lane_tb +test=gather_rate +period_ns=0.8333 \
+	    > $(DEPTH_OUT)/$$depth/run.log 2>&1; status=$$?; \
+	  grep -E '^(note|FIGURE)|gather' $(DEPTH_OUT)/$$depth/run.log | tail -n 8; \
+	  if [ $$status -ne 0 ] || grep -qE 'BENCH FAIL|%Error|Assertion failed' $(DEPTH_OUT)/$$depth/run.log \
+	     || [ "$$(grep -v '^- ' $(DEPTH_OUT)/$$depth/run.log | tail -n 1)" != "BENCH PASS" ]; then \
+	    echo "lane bench at READ_BUFFER_DEPTH $$depth failed (status $$status)"; exit 1; fi; \
+	  echo "lane bench at READ_BUFFER_DEPTH $$depth: gather_rate passes"; \
+	done

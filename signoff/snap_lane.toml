@@ -64,21 +64,6 @@ timescale = "1ns/1ps"
 plusargs = ["+test=drain", "+test=gather", "+test=abort", "+test=reset_half", "+test=reset_other", "+test=quiet_time",
             "+test=gather_rate", "+test=same_word"]
 
-# The gather rate at the other accepted depths, each its own elaboration
-[[extra_bench]]
-top = "snap_lane_tb"
-files = ["model/snap_model_pkg.sv", "tb/snap_lane_tb.sv"]
-timescale = "1ns/1ps"
-defines = ["LANE_READ_DEPTH=1"]
-plusargs = ["+test=gather_rate"]
-
-[[extra_bench]]
-top = "snap_lane_tb"
-files = ["model/snap_model_pkg.sv", "tb/snap_lane_tb.sv"]
-timescale = "1ns/1ps"
-defines = ["LANE_READ_DEPTH=4"]
-plusargs = ["+test=gather_rate"]
-
 # Scan is stitched after placement; the RTL ties scan_out low and leaves
 # scan_in and scan_en unread
 [[inserted]]
