@@ -621,9 +621,11 @@ memory-write masks and returned masks of a step before its flop-word masks.
 One non-zero scanned word transfers on ``bm_scan`` per transfer. The lane
 raises ``bm_scan_ready`` when its current word has been fully issued, and
 holds it low while its gather is in reset or in the quiet time of section
-6.3. The lane owns the word's set bits from the transfer. After an abort the
-top may withdraw an offered word without a transfer and writes it back to the
-bitmap. This is the one case in which a valid falls without a transfer.
+6.3. The lane owns the word's set bits from the transfer. The top holds up to
+three scanned words ahead of the lane. After an abort it may withdraw an
+offered word without a transfer, and it writes every word that it holds back
+to the bitmap. This is the one case in which a valid falls without a
+transfer.
 
 8.4 Segments
 ------------
@@ -667,9 +669,9 @@ The round control inputs and status outputs behave as follows.
   pending mask and ``bm_set_valid`` is low. It can stay high up to 6 core
   cycles after ``wd_stall`` falls.
 * ``st_idle`` is high when the lane owns no segment: no unsent bit, no
-  occupied slot and no request outstanding.
-* ``st_owned_count`` counts the unsent bits of the current word and the
-  occupied slots, 0 to 64 + READ_BUFFER_DEPTH.
+  occupied slot, no segment in the sender and no request outstanding.
+* ``st_owned_count`` counts the unsent bits of the current word, the
+  occupied slots and the segment in the sender, 0 to 65 + READ_BUFFER_DEPTH.
 
 Both ``st_idle`` and ``st_owned_count`` follow the owned set within 8 core
 cycles, and ``st_owned_count`` can read one above it while a request is
