@@ -33,7 +33,8 @@ puts [format "%-5s %7d" cells $total]
 
 set slvt_pct [expr {100.0 * [dict get $flavours SLVT] / $total}]
 if {$slvt_pct > $slvt_limit_pct} {
-  fail [format "SLVT %.1f%% of %d cells, at most %.0f%%" $slvt_pct $total $slvt_limit_pct]
+  fail [format "SLVT %.1f%% of %d cells, at most %.0f%%" $slvt_pct $total $slvt_limit_pct] \
+    slvt_share [list [format %.1f $slvt_pct] pct]
 }
 
 verdict check_threshold_mix

@@ -92,7 +92,7 @@ if {![dict get $count cell]} {
 if {$level eq "snap_lane"} {
   if {abs($cell_pct - $lane_target_pct) > $lane_tolerance_pct} {
     fail [format "utilization %.1f%%, target %.1f%% within %.0f points" \
-      $cell_pct $lane_target_pct $lane_tolerance_pct]
+      $cell_pct $lane_target_pct $lane_tolerance_pct] utilization [list [format %.1f $cell_pct] pct]
   }
 } else {
   puts "no planned utilization for $level, figures reported only"
