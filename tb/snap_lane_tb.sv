@@ -746,8 +746,10 @@ module snap_lane_tb;
     end
 
     // A request taken on the edges before rst_core_n reaches the gather gets
-    // no data
-    if (inside_reset(cycle - 1, core_low_edge, core_high_edge, 0, 8)) begin
+    // no data. The window opens at after = core_low_edge - 1, because the
+    // first edge that samples the pin low can still take a request, and the
+    // bench has already cleared what the lane owned.
+    if (inside_reset(cycle - 1, core_low_edge, core_high_edge, -1, 8)) begin
       return;
     end
 
