@@ -6,10 +6,12 @@
 -- Sizes
 -- ----------------------------------------------------------------------------
 
--- Bank 0 holds two memory-class words (0 and 2), bank 1 one flop-class
--- word (1). Two bits a word are enough to tell an OR from an overwrite.
--- These are the smallest sizes at which two words of one bank, both mask
--- classes, the scanner and the second bank's input register meet.
+-- Bank 0 holds a memory-class word (0) and, in its last row, a flop-class
+-- word (2); bank 1 holds a memory-class word (1). Two bits a word are
+-- enough to tell an OR from an overwrite. These are the smallest sizes at
+-- which two words of one bank, both mask classes, the scanner and the
+-- second bank's input register meet. Three words also fill the scanner's
+-- output register and both staging entries.
 const
   ROWS        : 2;
   BITS        : 2;
@@ -17,6 +19,8 @@ const
   SCAN_SHARE  : 3;
   SCAN_LIMIT  : 7;
   HOLD_LIMIT  : 3;
+  STAGE_DEPTH : 2;
+  WORD_CREDIT : 3;
 
 type
   bank_t  : 0..1;
@@ -29,6 +33,9 @@ type
   share_t : 0..SCAN_SHARE;
   wait_t  : 0..SCAN_LIMIT;
   age_t   : 0..HOLD_LIMIT;
+  entry_t : scalarset(STAGE_DEPTH);
+  count_t : 0..STAGE_DEPTH;
+  held_count_t : 0..WORD_CREDIT;
   control_t : enum { NONE, START, STOP };
 
   operation_t : record
@@ -78,11 +85,16 @@ var
   out_mask      : mask_t;
   scan_done     : boolean;
   passed        : share_t;
+  stage_word    : array [entry_t] of word_t;
+  stage_mask    : array [entry_t] of mask_t;
+  stage_head    : entry_t;
+  stage_tail    : entry_t;
+  stage_count   : count_t;
 
-  -- reference bitmap, word carried by the scanner, progress counters
+  -- reference bitmap, words carried by the scanner, progress counters
   reference     : array [word_t] of mask_t;
-  scan_reference: mask_t;
-  carried       : boolean;
+  scan_reference: array [word_t] of mask_t;
+  carried       : array [word_t] of boolean;
   scan_wait     : wait_t;
   hold_age      : array [bank_t] of age_t;
 
@@ -105,10 +117,10 @@ begin
   return r * 2 + b;
 end;
 
--- Stands for the rows 127 of both banks (words 254 and 255)
+-- Stands for row 127 of bank 0 (word 254)
 function flop_class (b : bank_t; r : row_t) : boolean;
 begin
-  return b = 1 & r = 0;
+  return b = 0 & r = ROWS-1;
 end;
 
 function empty (m : mask_t) : boolean;
@@ -146,13 +158,62 @@ begin
   return o;
 end;
 
+function scans_reading () : held_count_t;
+var n : held_count_t;
+begin
+  n := 0;
+  for b : bank_t do
+    if bank[b].read_stage.valid & bank[b].read_stage.kind = SCAN then n := n + 1; end;
+  end;
+  return n;
+end;
+
+function scans_clearing () : held_count_t;
+var n : held_count_t;
+begin
+  n := 0;
+  for b : bank_t do
+    if bank[b].write_stage.valid & bank[b].write_stage.kind = SCAN then n := n + 1; end;
+  end;
+  return n;
+end;
+
 function scan_in_flight () : boolean;
 begin
-  for b : bank_t do
-    if bank[b].read_stage.valid & bank[b].read_stage.kind = SCAN then return true; end;
-    if bank[b].write_stage.valid & bank[b].write_stage.kind = SCAN then return true; end;
+  return scans_reading() + scans_clearing() > 0;
+end;
+
+-- Words held or in flight as the scanner counts them from its registers
+function words_held () : 0..WORD_CREDIT+2;
+var n : 0..WORD_CREDIT+2;
+begin
+  n := stage_count + scans_reading() + scans_clearing();
+  if out_valid | write_back then n := n + 1; end;
+  return n;
+end;
+
+-- Whether the scanner's request in this state is kind k for word w
+function requested (k : kind_t; w : word_t) : boolean;
+begin
+  if write_back then
+    return k = MERGE & w = out_word;
   end;
-  return false;
+  return k = SCAN & pass_active & !stopping & next_word = w & words_held() < WORD_CREDIT;
+end;
+
+-- The staging entries are alike, so they form a scalarset. Head and tail
+-- move to the other entry, or stay with a single entry.
+function other (e : entry_t) : entry_t;
+begin
+  for f : entry_t do
+    if f != e then return f; end;
+  end;
+  return e;
+end;
+
+function stage_live (e : entry_t) : boolean;
+begin
+  return stage_count = STAGE_DEPTH | (stage_count = 1 & e = stage_head);
 end;
 
 -- Content of word w as the bank will hold it once its operation in flight
@@ -194,6 +255,39 @@ begin
     if a[i] != b[i] then return false; end;
   end;
   return true;
+end;
+
+-- Places in the scanner where word w is held, with its mask checked
+-- against the word that the scan read took from the reference
+function places_of (w : word_t) : 0..STAGE_DEPTH+2;
+var n : 0..STAGE_DEPTH+2;
+begin
+  n := 0;
+  if bank[bank_of(w)].write_stage.valid & bank[bank_of(w)].write_stage.kind = SCAN
+     & bank[bank_of(w)].write_stage.row = row_of(w) then
+    n := n + 1;
+  end;
+  for e : entry_t do
+    if stage_live(e) & stage_word[e] = w then
+      if !carried[w] | !same(stage_mask[e], scan_reference[w]) then return STAGE_DEPTH+2; end;
+      n := n + 1;
+    end;
+  end;
+  if (out_valid | write_back) & out_word = w then
+    if !carried[w] | !same(out_mask, scan_reference[w]) then return STAGE_DEPTH+2; end;
+    n := n + 1;
+  end;
+  return n;
+end;
+
+function words_carried () : 0..WORDS;
+var n : 0..WORDS;
+begin
+  n := 0;
+  for w : word_t do
+    if carried[w] then n := n + 1; end;
+  end;
+  return n;
 end;
 
 procedure clear_operation (var o : operation_t);
@@ -245,13 +339,20 @@ begin
   undefine out_mask;
   scan_done := true;
   passed := 0;
+  undefine stage_word;
+  undefine stage_mask;
+  for e : entry_t do
+    stage_head := e;
+    stage_tail := e;
+  end;
+  stage_count := 0;
 
   -- the walk leaves every bit set, so the reference starts all ones
   for w : word_t do
     reference[w] := ones_mask();
+    carried[w] := false;
   end;
   undefine scan_reference;
-  carried := false;
   scan_wait := 0;
 end;
 
@@ -272,6 +373,7 @@ var
   request_row   : row_t;
   request_mask  : mask_t;
   in_flight     : boolean;
+  arriving      : boolean;
   candidate     : held_t;
   forward       : boolean;
   grant_scan    : boolean;
@@ -279,6 +381,8 @@ var
   scan_granted  : boolean;
   passed_by     : boolean;
   delivered     : boolean;
+  out_free      : boolean;
+  read_word     : word_t;
   data          : mask_t;
   next_bank     : array [bank_t] of bank_state_t;
   stop_now      : boolean;
@@ -292,7 +396,6 @@ begin
   end;
 
   -- scanner request in this cycle
-  in_flight := scan_in_flight();
   request_valid := false;
   if write_back then
     request_valid := true;
@@ -300,7 +403,7 @@ begin
     request_kind := MERGE;
     request_row := row_of(out_word);
     request_mask := out_mask;
-  elsif pass_active & !stopping & next_word < WORDS & !in_flight & !out_valid then
+  elsif pass_active & !stopping & next_word < WORDS & words_held() < WORD_CREDIT then
     request_valid := true;
     request_bank := bank_of(next_word);
     request_kind := SCAN;
@@ -318,7 +421,8 @@ begin
     clear_hold(next_bank[b].hold);
 
     candidate := bank[b].hold;
-    if transfer & arrive_bank = b then
+    arriving := transfer & arrive_bank = b;
+    if arriving then
       candidate.valid := true;
       candidate.row := arrive_row;
       candidate.mask := set_mask;
@@ -329,10 +433,11 @@ begin
     grant_mask := false;
     -- the reference word moves to the scanner when the scan read is taken
     if bank[b].read_stage.valid & bank[b].read_stage.kind = SCAN then
-      assert !carried "scanner reads a word while it carries another";
-      carried := true;
-      scan_reference := reference[word_of(b, bank[b].read_stage.row)];
-      reference[word_of(b, bank[b].read_stage.row)] := zero_mask();
+      read_word := word_of(b, bank[b].read_stage.row);
+      assert !carried[read_word] "scanner reads a word that it still holds";
+      carried[read_word] := true;
+      scan_reference[read_word] := reference[read_word];
+      reference[read_word] := zero_mask();
     end;
 
     if !walk_active then
@@ -344,8 +449,10 @@ begin
           next_bank[b].write_stage.mask := merged(bank[b].read_stage.mask, candidate.mask);
         end;
       else
+        -- a held mask of either class goes ahead of a request not yet due
         if request_valid & request_bank = b
-           & (passed = SCAN_SHARE | !candidate.valid | flop_class(b, candidate.row)) then
+           & (passed = SCAN_SHARE
+              | (!bank[b].hold.valid & (!arriving | flop_class(b, arrive_row)))) then
           grant_scan := true;
         elsif candidate.valid then
           grant_mask := true;
@@ -361,8 +468,8 @@ begin
       next_bank[b].read_stage.mask := request_mask;
       if request_kind = MERGE then
         reference[word_of(b, request_row)] := merged(reference[word_of(b, request_row)], request_mask);
-        carried := false;
-        undefine scan_reference;
+        carried[word_of(b, request_row)] := false;
+        undefine scan_reference[word_of(b, request_row)];
       end;
     elsif grant_mask then
       next_bank[b].read_stage.valid := true;
@@ -432,11 +539,14 @@ begin
 
   -- scan output register: delivery to the lane
   delivered := out_valid & ready;
+  out_free := (!out_valid & !write_back) | delivered;
   if delivered then
     assert !empty(out_mask) "zero word delivered";
+    assert carried[out_word] "word delivered twice";
+    assert same(out_mask, scan_reference[out_word]) "delivered word differs from the reference";
     out_valid := false;
-    carried := false;
-    undefine scan_reference;
+    carried[out_word] := false;
+    undefine scan_reference[out_word];
   end;
 
   -- scan stop: a word not taken by the lane is written back
@@ -458,24 +568,35 @@ begin
     end;
   end;
 
-  -- scan capture at the end of the clear cycle
+  -- output register load from the oldest staging entry
+  if out_free & stage_count > 0 then
+    assert !out_valid & !write_back "scan output register overwritten";
+    out_word := stage_word[stage_head];
+    out_mask := stage_mask[stage_head];
+    if stopping then
+      write_back := true;
+    else
+      out_valid := true;
+    end;
+    stage_head := other(stage_head);
+    stage_count := stage_count - 1;
+  end;
+
+  -- scan capture at the end of the clear cycle, always into the tail entry
   for b : bank_t do
     if !walk_active & bank[b].write_stage.valid & bank[b].write_stage.kind = SCAN then
+      read_word := word_of(b, bank[b].write_stage.row);
       assert bank[b].read_known "scan captures unknown read data";
-      assert same(bank[b].read_data, scan_reference) "scan word differs from the reference";
+      assert same(bank[b].read_data, scan_reference[read_word]) "scan word differs from the reference";
+      assert stage_count < STAGE_DEPTH "capture into a full staging entry";
+      stage_word[stage_tail] := read_word;
+      stage_mask[stage_tail] := bank[b].read_data;
       if empty(bank[b].read_data) then
-        carried := false;
-        undefine scan_reference;
-      end;
-      if !empty(bank[b].read_data) then
-        assert !out_valid & !write_back "scan output register overwritten";
-        out_word := word_of(b, bank[b].write_stage.row);
-        out_mask := bank[b].read_data;
-        if stopping then
-          write_back := true;
-        else
-          out_valid := true;
-        end;
+        carried[read_word] := false;
+        undefine scan_reference[read_word];
+      else
+        stage_tail := other(stage_tail);
+        stage_count := stage_count + 1;
       end;
     end;
   end;
@@ -485,11 +606,17 @@ begin
     undefine out_word;
     undefine out_mask;
   end;
+  for e : entry_t do
+    if !stage_live(e) then
+      undefine stage_word[e];
+      undefine stage_mask[e];
+    end;
+  end;
 
   -- end of pass
   if pass_active then
     in_flight := scan_in_flight();
-    if !in_flight & !out_valid & !write_back & (stopping | next_word = WORDS) then
+    if !in_flight & !out_valid & !write_back & stage_count = 0 & (stopping | next_word = WORDS) then
       pass_active := false;
       stopping := false;
       scan_done := true;
@@ -501,6 +628,12 @@ begin
     stopping := false;
     scan_done := false;
     next_word := 0;
+  end;
+
+  -- A stop turns a waiting scan request into the write-back of a held word.
+  -- That is a new request, which keeps the share count of the old one.
+  if request_valid & !scan_granted & !requested(request_kind, word_of(request_bank, request_row)) then
+    scan_wait := 0;
   end;
 
   -- initialization walk
@@ -560,10 +693,21 @@ end;
 invariant "no set bit lost and none invented"
   walk_active | bitmap_matches();
 
-invariant "a word read by the scanner is delivered or written back"
-  carried
-  -> (scan_in_flight()
-      | ((out_valid | write_back) & same(out_mask, scan_reference)));
+invariant "a word read by the scanner is held in one place until it leaves"
+  forall w : word_t do
+    carried[w] -> places_of(w) = 1
+  endforall;
+
+invariant "a word not read by the scanner is not held by it"
+  forall w : word_t do
+    !carried[w] -> places_of(w) = 0
+  endforall;
+
+invariant "the scanner holds at most its credit of words"
+  words_held() <= WORD_CREDIT & words_carried() <= WORD_CREDIT;
+
+invariant "one read-and-clear in each of its cycles"
+  scans_reading() <= 1 & scans_clearing() <= 1;
 
 invariant "one input register waits at a time"
   !(bank[0].hold.valid & bank[1].hold.valid);
@@ -587,17 +731,38 @@ cover "mask forwarded into a merge write"
   endexists;
 
 cover "scanner takes its share ahead of a memory-class mask"
-  bank[0].read_stage.valid & bank[0].read_stage.kind = SCAN & bank[0].hold.valid;
+  exists b : bank_t do
+    bank[b].read_stage.valid & bank[b].read_stage.kind = SCAN
+    & bank[b].hold.valid & !flop_class(b, bank[b].hold.row)
+  endexists;
 
-cover "flop-class mask waits for the scanner"
-  bank[1].read_stage.valid & bank[1].read_stage.kind = SCAN & bank[1].hold.valid;
+cover "flop-class mask waits behind the scanner"
+  bank[0].read_stage.valid & bank[0].read_stage.kind = SCAN
+  & bank[0].hold.valid & flop_class(0, bank[0].hold.row);
 
-cover "memory-class masks to two words of one bank"
+cover "held flop-class mask goes ahead of a scan request"
+  bank[0].read_stage.valid & bank[0].read_stage.kind = MERGE
+  & flop_class(0, bank[0].read_stage.row) & passed > 0
+  & (requested(SCAN, 0) | requested(SCAN, 2));
+
+cover "masks to two words of one bank"
   bank[0].hold.valid & bank[0].read_stage.valid & bank[0].read_stage.kind = MERGE
   & bank[0].hold.row != bank[0].read_stage.row;
 
 cover "stopped scan word written back"
   write_back & pass_active;
+
+cover "staged words written back after a stop"
+  write_back & stage_count = STAGE_DEPTH;
+
+cover "two read-and-clears in flight"
+  scans_reading() = 1 & scans_clearing() = 1;
+
+cover "output register and both staging entries full"
+  (out_valid | write_back) & stage_count = STAGE_DEPTH;
+
+cover "capture into the last free staging entry"
+  out_valid & stage_count = STAGE_DEPTH-1 & scans_clearing() = 1;
 
 cover "scanner waits its longest"
   scan_wait = SCAN_LIMIT;
