@@ -230,7 +230,8 @@ module bitmap_merge
   // Scanner interface and status
   // ==========================================================================
 
-  // Only one read-and-clear is in flight, so at most one bank captures
+  // The scanner is granted at most once a cycle, so at most one bank
+  // captures on an edge, although both banks can hold a read-and-clear
   assign request_granted = |granted;
   assign request_passed  = |passed;
 
