@@ -11,10 +11,10 @@ LANE_SIGNOFF_JOBS ?= 4
 # Each level is rebuilt from its sources, then judged; the lane first, since
 # the top's check of levels reads the lane's verdict
 signoff-lane: $(BUILD)/snap_lane/6_final.gds
-	$(SIGNOFF) run signoff/snap_lane.toml -j $(LANE_SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/snap_lane.toml -j $(LANE_SIGNOFF_JOBS) --record
 
 signoff-top: $(BUILD)/snap_top/6_final.gds
-	$(SIGNOFF) run signoff/snap_top.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/snap_top.toml -j $(SIGNOFF_JOBS) --record
 
 # The project's own checks on the final databases
 own-checks:
