@@ -420,7 +420,7 @@ on ``clk_core`` and every output is a register inside the lane.
    * - st_owned_count
      - out
      - 7
-     - Segments owned by the lane, 0 to 68
+     - Segments owned by the lane, 0 to 65 + READ_BUFFER_DEPTH
 
 5 Write-detect port
 ===================
@@ -674,7 +674,7 @@ The round control inputs and status outputs behave as follows.
   occupied slots and the segment in the sender, 0 to 65 + READ_BUFFER_DEPTH.
 
 Both ``st_idle`` and ``st_owned_count`` follow the owned set within 8 core
-cycles, and ``st_owned_count`` can read one above it while a request is
+cycles, or 10 at a READ_BUFFER_DEPTH of 4, and ``st_owned_count`` can read one above it while a request is
 offered.
 
 9 Register port
