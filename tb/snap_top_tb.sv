@@ -2490,6 +2490,9 @@ module snap_top_tb;
       logic [AXI_DATA_BITS-1:0] status;
       string                    phase;
       for (int trial = 0; trial < 3; trial++) begin
+        if (trial == 1) begin
+          scan_pass_setup();
+        end
         if (trial == 2) begin
           flush_setup();
         end
@@ -2569,6 +2572,27 @@ module snap_top_tb;
                              lane, segments[lane][i], round_serial));
             end
           end
+        end
+      end
+    endtask
+
+    // One written segment in word 8 and one in word 160 of every lane. The
+    // closing round before holds the clusters until it ends, so a lane can
+    // otherwise be clean past word 8 and the round completes before the wait
+    // for the scan pass ends. The later segments fill the record that holds
+    // the last word-8 copy while the scan is still running.
+    static task scan_pass_setup();
+      for (int lane = 0; lane < LANES; lane++) begin
+        oneshot_valid[lane] = 2'b11;
+        oneshot_addr0[lane] = {8'(8), 6'(7 * lane + 3), 3'(random32())};
+        oneshot_addr1[lane] = {8'(160 + lane), 6'(5 * lane), 3'(random32())};
+        oneshot_flop[lane] = '0;
+        oneshot_last[lane] = 1'b0;
+        oneshot_armed[lane] = 1'b1;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        while (oneshot_armed[lane]) begin
+          @(negedge clk_core);
         end
       end
     endtask
