@@ -31,8 +31,22 @@ if {[info exists clock_source_masters]} {
   }
 }
 
+# A soft blockage along the pin edge keeps the global placer's cells off
+# the band where the port nets fan out; legalization may still use it
+if {[info exists place_pin_band_um] && $place_pin_band_um > 0} {
+  set core [[ord::get_db_block] getCoreArea]
+  set band [expr {int($place_pin_band_um * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [$core xMin] [$core yMin] \
+    [$core xMax] [expr {[$core yMin] + $band}]]
+  $blockage setSoft
+}
+
 scan_release_inputs
-global_placement -timing_driven -density $place_density
+set placement_args [list -timing_driven -density $place_density]
+if {[info exists place_routability_driven] && $place_routability_driven} {
+  lappend placement_args -routability_driven
+}
+global_placement {*}$placement_args
 
 # ============================================================================
 # Scan chains

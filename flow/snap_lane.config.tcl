@@ -104,7 +104,12 @@ set macro_grids {}
 # Placement
 # ============================================================================
 
+# The global placer keeps a 4 um band along the south pins free, where the
+# port nets fan out. Without it, global routing overflowed M2 and M4 in the
+# south-west corner of the repaired lane (364 overflows, 106 of them there)
+# and detailed routing still had 290 violations after 30 iterations.
 set place_density      0.66
+set place_pin_band_um  4.0
 set min_routing_layer  M2
 set min_clock_layer    M4
 set max_routing_layer  M5
