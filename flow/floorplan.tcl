@@ -65,6 +65,16 @@ if {$level eq "snap_lane"} {
   set core_width  [expr {$die_width - 2 * $m}]
   set derivation [format "cells %.1f um2 x %.4f growth / %.2f = %.1f um2 core; die %.3f x %.3f um (%.4f:1) with %.2f um margins, core %.3f x %.3f um" \
     $cell_area $implementation_growth $utilization $core_target $die_width $die_height [expr {$die_height / $die_width}] $m $core_width $core_height]
+
+  # The outline frozen at the RTL freeze stands, whatever the cells now ask
+  if {[info exists frozen_die]} {
+    lassign $frozen_die die_width die_height
+    set core_width  [expr {$die_width - 2 * $m}]
+    set core_height [expr {$die_height - 2 * $m}]
+    append derivation [format "\nfrozen die %.3f x %.3f um, core %.3f x %.3f um, planned utilization %.1f%%" \
+      $die_width $die_height $core_width $core_height \
+      [expr {100.0 * $cell_area * $implementation_growth / ($core_width * $core_height)}]]
+  }
 } else {
   # Lane row, channels and the journal column set the width; the height
   # follows the block's aspect ratio

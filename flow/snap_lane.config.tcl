@@ -49,6 +49,10 @@ set implementation_growth 1.0994
 set aspect_ratio 2.0
 set core_margin  1.08
 
+# Outline frozen at the RTL freeze (pass-1's cells at 58%), which the top's
+# floorplan and the locked die area follow
+set frozen_die   {52.380 104.760}
+
 # The divider, the div_sync stage and the reset synchronizers stay plain,
 # and the chains' lockup latches are no part of a chain
 set scan_exclude {
