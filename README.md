@@ -14,28 +14,19 @@ register port, with 21 SRAM macros.
 
 ![snap_lane after routing, pass-7](doc/images/snap_lane_route.png)
 
-Both levels are **SIGNOFF PASS**, each by its own full run of the
-sign-off command. In the twelfth pass (run pass-12) the top was built
-again from its clock-tree stage with the spine's tap buffers beside
-their run buffers, the divider clocked from the spine's centre buffer as
-an SLVT flop of greater drive, and a routed ECO that mends the last slew
-misses (commits a1cbb43, e46826f, 4a57232 to 2d57cef); the lane kept
-pass-10's layout and pass-11's views. The lane is **SIGNOFF PASS**
-(pass-10: 27 checks, setup +4.6 ps, hold +4.1 ps). The
-top's full sign-off (`signoff run signoff/snap_top.toml -j 8 --record`)
-ends **SIGNOFF PASS**: 29 checks, setup +0.2 ps and hold +1.2 ps at
-worst over every mode and corner, IR drop 1.91% VDD and 1.81% VSS.
-Flat timing of the eight lanes with the top meets all 116 rows in both
-modes at SS and FF (pass-11: 1 miss), with the top's `clk_half` to
-`clk_core` crossing at 21.9 ps of skew at SS and 15.8 ps at FF. Every
-lane meets the 595 ps and 715 ps insertion targets; 36 of the top's
-12,496 `clk_core` sinks exceed 595 ps, to 612.6 ps at the journal
-memories. Each open item is listed in `signoff/pending` with its cause
-(`runs/pass-12.rst`).
-The RTL is frozen at commit c6ea8c0, with two
-changes after the freeze (commit 6dda098 for the top's long paths, and
-commit 419b83a, which makes the two clock cells that the RTL
-instantiates SLVT; specification section 10.2.1).
+The thirteenth pass (run pass-13) repairs four faults of the RTL and one
+of the own checks: the register port decodes address bits 11:2 only, a
+lane's read-buffer slot is busy L + 3 `clk_half` cycles (it was L + 8), two
+writes of one step to one word leave as one set mask, a scan pass reads a
+word each core cycle (it took three), and a pending row now covers only the
+misses that it names at no worse than their figures (commits 2f43e19,
+0359221, 83f2a43, 2e583d1, ac3aef2; `runs/pass-13.rst`). Each repair has a
+test in the project's benches that failed on the RTL before it. Both levels
+are laid out again from synthesis on the repaired RTL. The lane is **SIGNOFF PASS** on the repaired RTL (pass-13: 27 checks, setup +0.9 ps, hold +2.7 ps, in its frozen outline at 63.6% utilization, a listed miss of the 58% target).
+The top is rebuilt on the repaired RTL (pass-13: placement +9.5 ps, clock tree +8.8 ps, global route -33.5 ps after repair with no overflow, detailed route clean); its ECO, final stage and sign-off had not run when the pass stopped.
+The last sign-off of the top, **SIGNOFF PASS** on pass-12's layout of the
+RTL before these repairs (29 checks, setup +0.2 ps, hold +1.2 ps), no
+longer describes the repository's RTL.
 
 ## Targets and results
 
