@@ -52,9 +52,10 @@ MACRO_LEFS_snap_lane :=
 MACRO_LEFS_snap_top  := $(foreach macro,fakeram7_128x64 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef) \
                         $(BUILD)/snap_lane/snap_lane.lef
 # The last setup misses of each level are closed by a like-footprint ECO
-# on the routed database, which the final views come from
+# on the routed database, which the final views come from. At the top,
+# VDD straps on free M7 tracks over the lanes follow the ECO.
 FINAL_INPUT_snap_lane := 6_1_eco.odb
-FINAL_INPUT_snap_top  := 6_1_eco.odb
+FINAL_INPUT_snap_top  := 6_2_grid.odb
 GDS_INPUTS_snap_lane :=
 GDS_INPUTS_snap_top  := $(BUILD)/snap_lane/6_final.gds
 
@@ -142,6 +143,7 @@ $(call flow_stage,$(1),eco,eco,6_route.odb,6_1_eco.odb)
 $(BUILD)/$(1)/stamps/eco: flow/eco_drc.tcl flow/eco_setup.tcl flow/eco_setup_cells.tcl flow/eco_hold.tcl flow/eco_hold_revert.tcl flow/eco_hold_plan.tcl flow/eco_setup_slack.tcl flow/eco_insert.tcl flow/eco_paths.tcl flow/eco_route.tcl
 $(BUILD)/$(1)/stamps/cts: flow/clock_spine.tcl
 $(call flow_stage,$(1),final,final,$(FINAL_INPUT_$(1)),6_final.odb)
+$(BUILD)/$(1)/6_final.odb: export FINAL_SOURCE := $(FINAL_INPUT_$(1))
 
 $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef: $(BUILD)/$(1)/6_final.odb
 
@@ -157,6 +159,7 @@ endef
 
 $(eval $(call level_rules,snap_lane))
 $(eval $(call level_rules,snap_top))
+$(eval $(call flow_stage,snap_top,grid_fill,grid_fill,6_1_eco.odb,6_2_grid.odb))
 
 # Lane views for the top, one corner a session
 # The views are written from their own constraints and finished by the
@@ -175,7 +178,7 @@ $(LANE_VIEWS) &: $(BUILD)/snap_lane/stamps/abstract
 # ============================================================================
 
 .PHONY: synth-lane floorplan-lane pdn-lane place-lane cts-lane grt-lane route-lane eco-lane final-lane gds-lane abstract-lane lane
-.PHONY: synth-top floorplan-top pdn-top place-top cts-top grt-top route-top eco-top final-top gds-top top
+.PHONY: synth-top floorplan-top pdn-top place-top cts-top grt-top route-top eco-top grid-fill-top final-top gds-top top
 .PHONY: synth all ci-place clean-lane clean-top clean
 
 synth-lane:     $(BUILD)/snap_lane/synth.v
@@ -199,6 +202,7 @@ cts-top:        $(BUILD)/snap_top/5_1_cts_fast.odb
 grt-top:        $(BUILD)/snap_top/5_2_grt.odb
 route-top:      $(BUILD)/snap_top/6_route.odb
 eco-top:        $(BUILD)/snap_top/6_1_eco.odb
+grid-fill-top:  $(BUILD)/snap_top/6_2_grid.odb
 final-top:      $(BUILD)/snap_top/6_final.odb
 gds-top:        $(BUILD)/snap_top/6_final.gds
 top:            gds-top

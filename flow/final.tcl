@@ -3,6 +3,12 @@
 # ============================================================================
 
 source flow/common.tcl
+
+# The Makefile names the stage's database (FINAL_INPUT), which overrides
+# the level's configuration
+if {[info exists ::env(FINAL_SOURCE)]} {
+  set final_source $::env(FINAL_SOURCE)
+}
 open_stage $final_source
 set ::clock_tree_built 1
 read_flow_constraints

@@ -49,9 +49,17 @@ $(FLAT_OUT)/netlist/snap_top.v: $(FLAT_TOP_DB) scripts/write_netlist.tcl
 # parasitics file is left to the script, which stops on it by name.
 FLAT_INPUTS := $(FLAT_LANE_NETLIST) $(FLAT_TOP_NETLIST) scripts/flat_timing.tcl $(SDC_HELPER)
 
+# The session's parasitics and ideal levels are kept in a file that is
+# rewritten only when they change, so that a table from a run with other
+# settings is not taken as current
 define flat_session
+$(FLAT_OUT)/$(1)_$(2)/settings: FORCE
+	@mkdir -p $$(dir $$@)
+	@echo "top $(FLAT_TOP_SPEF_$(2)) lane $(FLAT_LANE_SPEF_$(2)) ideal $(FLAT_IDEAL_LEVELS)" > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
 $(FLAT_OUT)/$(1)_$(2)/table.txt: $(FLAT_INPUTS) constraints/snap_lane.$(1).sdc constraints/snap_top.$(1).sdc \
-    $(wildcard $(FLAT_LANE_SPEF_$(2)) $(FLAT_TOP_SPEF_$(2))) | $(BUILD)/lib/.unpacked
+    $(FLAT_OUT)/$(1)_$(2)/settings $(wildcard $(FLAT_LANE_SPEF_$(2)) $(FLAT_TOP_SPEF_$(2))) | $(BUILD)/lib/.unpacked
 	@mkdir -p $$(dir $$@)
 	@echo "flat timing: $(1) $(2)"
 	@MODE=$(1) CORNER=$(2) OUTPUT=$$(dir $$@) \
