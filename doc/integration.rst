@@ -39,10 +39,12 @@ port budgets count from the mean clock arrival at the block's port
 registers, so the chip's clock tree latency to the pin adds to both sides of
 each chip-level path alike.
 
-The latencies measured on the routed layout of run pass-12 (flat timing,
-func mode, SS, ``make insertion``) are given in the following table. Every
-lane meets both targets. Of the top's 12,496 ``clk_core`` sinks, 36 at the
-east end of its tree miss 595 ps, the four journal memories latest.
+The latencies measured on the routed layout of run pass-13 (flat timing,
+func mode, SS, ``make insertion``) are given in the following table. Lanes
+0 to 3 meet both targets; lanes 4 to 7 miss 595 ps at 166 of their
+``clk_core`` sinks, by at most 1.7 ps. Of the top's 13,696 ``clk_core``
+sinks, 3 miss 595 ps, the journal memories latest. Every divided sink meets
+715 ps.
 
 .. list-table::
    :header-rows: 1
@@ -52,20 +54,20 @@ east end of its tree miss 595 ps, the four journal memories latest.
      - Least
      - Greatest
    * - each lane's ``clk_core`` pin (at the lane's root buffer)
-     - 283.8 ps
-     - 286.0 ps
+     - 289.9 ps
+     - 293.8 ps
    * - the lanes' ``clk_core`` sinks
-     - 310.7 ps
-     - 581.5 ps
+     - 318.0 ps
+     - 596.7 ps
    * - the lanes' divided sinks
-     - 565.8 ps
-     - 597.0 ps
+     - 572.5 ps
+     - 605.2 ps
    * - the top's ``clk_core`` sinks
-     - 350.1 ps
-     - 612.6 ps
+     - 351.3 ps
+     - 613.2 ps
    * - the top's ``clk_half`` sinks
-     - 561.7 ps
-     - 565.1 ps
+     - 550.5 ps
+     - 559.4 ps
 
 The least figures of the ``clk_core`` groups are the divider flops. The
 lanes' dividers sit on the raw clock net near each lane's clock pin, and
@@ -238,12 +240,14 @@ site of a 50 um grid of 12 x 4 sites centred on the core, whose coordinates
 stand in ``signoff/snap_top.toml`` (``[power]``). The static IR-drop limit
 of 3% per rail is split into 1.0% in the lanes and 2.0% in the top, from
 those feed points, and the chip's drop to the feed points comes on top of
-it. On the routed layout of run pass-12 the top drops 1.91% on VDD and
-1.81% on VSS (sign-off's ir check), and the lanes 0.39% (run pass-10),
-so both levels meet their shares. Each lane draws 10.25 mW in the
-sustained workload at TT (run pass-10), and the block 248.4 mW with the
-21 macros at the specification's figures (run pass-12); a feed point
-then carries about 7.4 mA at 0.7 V.
+it. On the routed layout of run pass-13 the top drops 1.87% on VDD and
+1.88% on VSS (sign-off's ir check), and the lanes 0.32% on VDD and 0.24%
+on VSS, so both levels meet their shares. Each lane draws 11.33 mW in the
+sustained workload at TT, and the block 260.7 mW with the 21 macros at the
+specification's figures (both from run pass-13's sign-off); a feed point
+then carries about 7.8 mA at 0.7 V. The block's metal ends on M7, where
+its supply straps take 80% of the tracks (the straps over the lanes are
+VDD straps on tracks that the top's signals leave free).
 
 7 Timing views
 ==============
@@ -331,15 +335,18 @@ following items stand open against the block's own targets or limit what
 the hand-off can show. Each is listed with its figures in
 ``signoff/pending`` and in the run records.
 
-* Clock insertion: 36 of the top's ``clk_core`` sinks exceed 595 ps, to
-  612.6 ps at the journal memories (run pass-12). The lanes and every
-  divided sink meet their targets.
-* The top's ``clk_core`` tree spreads 84.0 ps on placement parasitics
+* Clock insertion (flat timing at SS, run pass-13): 3 of the top's
+  ``clk_core`` sinks exceed 595 ps, to 613.2 ps at the journal memories,
+  and lanes 4 to 7 exceed it at 166 of their ``clk_core`` sinks, to
+  596.7 ps. Lanes 0 to 3 and every divided sink meet their targets.
+* The top's ``clk_core`` tree spreads 86.4 ps on placement parasitics
   against the block's budget of 80 ps. Flat timing meets skew at every
   ratio crossing and lane interface (crossing report).
-* The lane's divided roots (the test muxes' outputs) stand at 179.2 and
-  209.1 ps against their budget of 120 ps; the lane's divided sinks meet
+* The lane's divided roots (the test muxes' outputs) stand at 172.1 and
+  205.4 ps against their budget of 120 ps; the lane's divided sinks meet
   the block's 715 ps target in flat timing.
+* The lane's utilization is 63.6% against 58% in its frozen outline, and
+  the block holds 232,806 placed cells, 20.6% over the plan's 193,000.
 * The memories are the kit's abstract models: their timing views are
   typical only, their power is the specification's figure, and their
   cells in the GDS are empty.

@@ -247,6 +247,47 @@ belong to routing. Cells follow the
      - 0
      - 55,825
      - `pass-10 <pass-10.rst>`_
+   * - pass-11
+     - snap_top
+     - detailed route, ECO with routed delay cells, GDS, views
+     - +3.0 (sign-off)
+     - 0.0
+     - +2.8 (sign-off)
+     - 0 after 13 extra global-route iterations
+     - 0
+     - 55,323
+     - `pass-11 <pass-11.rst>`_
+   * - pass-12
+     - snap_top
+     - detailed route, ECO with routed delay cells, GDS, views
+     - +0.2 (sign-off)
+     - 0.0
+     - +1.2 (sign-off)
+     - 0 after 9 extra global-route iterations
+     - 0
+     - 55,215
+     - `pass-12 <pass-12.rst>`_
+   * - pass-13
+     - snap_lane
+     - detailed route, ECO with routed delay cells, GDS, views
+     - +0.9 (sign-off)
+     - 0.0
+     - +2.7 (sign-off)
+     - 192 at global route, at the pin edge; the router cleared them
+     - 0
+     - 21,467
+     - `pass-13 <pass-13.rst>`_
+   * - pass-13
+     - snap_top
+     - detailed route, ECO with routed delay cells, VDD straps over the
+       lanes, GDS, views
+     - +0.1 (sign-off)
+     - 0.0
+     - +0.5 (sign-off)
+     - 0
+     - 0
+     - 61,070
+     - `pass-13 <pass-13.rst>`_
 
 2 Bench and sign-off runs
 =========================
@@ -510,3 +551,32 @@ table.
      - **SIGNOFF PASS**, 29 checks
      - setup +0.2 ps, hold +1.2 ps; power 248.4 mW; IR drop 1.91% VDD,
        1.81% VSS
+   * - snap_lane
+     - ``signoff run signoff/snap_lane.toml -j 2 --record`` (pass-13)
+     - **SIGNOFF PASS**, 27 checks
+     - setup +0.9 ps, hold +2.7 ps; power 11.33 mW; IR drop 0.32% VDD;
+       mutants 28 of 30 and 19 of 20
+   * - snap_top
+     - ``signoff run signoff/snap_top.toml -j 8 --record`` (pass-13,
+       before the VDD straps), started while the lane's run was still
+       going
+     - FAIL, 28 passed; failed levels (no lane report yet for this GDS)
+     - setup +0.1 ps, hold +0.4 ps; power 170.0 mW with the lanes at no
+       power; IR drop 1.82% VDD
+   * - snap_top
+     - the same, after the lane's run (pass-13, before the VDD straps)
+     - FAIL, 28 passed; failed ir
+     - IR drop 2.09% VDD (14.6 mV at ``u_lane2``), 1.88% VSS; power
+       260.7 mW with each lane at 11.33 mW
+   * - snap_top
+     - ``signoff run signoff/snap_top.toml --only ir,routing,grid -j 3``
+       on the top with VDD straps over the lanes, in a trial folder,
+       stopped in routing
+     - grid and ir pass
+     - IR drop 1.87% VDD (lanes 12.5 mV), 1.88% VSS
+   * - snap_top
+     - ``signoff run signoff/snap_top.toml -j 8 --record`` (pass-13, with
+       the VDD straps)
+     - **SIGNOFF PASS**, 29 checks
+     - setup +0.1 ps, hold +0.5 ps; power 260.7 mW; IR drop 1.87% VDD,
+       1.88% VSS; mutants 28 of 30 and 15 of 20

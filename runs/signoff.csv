@@ -17,20 +17,20 @@ snap_lane,synth_cells,18266
 snap_lane,timed_endpoints,15242
 snap_lane,wire_length_um,148675
 snap_top,bench_journal_cycles_per_8_segments,18
-snap_top,bench_stall_percent,8.46
-snap_top,bench_workload_end_ns,34827
-snap_top,bench_workload_start_ns,4082.4
-snap_top,cell_area_um2,8885.36
+snap_top,bench_stall_percent,12.21
+snap_top,bench_workload_end_ns,34824.5
+snap_top,bench_workload_start_ns,4079.9
+snap_top,cell_area_um2,9752.02
 snap_top,core_area_um2,121926
 snap_top,die_area_um2,123676
 snap_top,excepted_endpoints,7040
 snap_top,exceptions,28
-snap_top,hold_slack_ns,0.001179
+snap_top,hold_slack_ns,0.000516
 snap_top,max_delays_ns,10.8333
 snap_top,multicycles,10
 snap_top,period_ns,0.8333
-snap_top,power_mw,248.428
-snap_top,setup_slack_ns,0.000245
-snap_top,synth_cells,39736
-snap_top,timed_endpoints,62592
-snap_top,wire_length_um,731712
+snap_top,power_mw,260.695
+snap_top,setup_slack_ns,9.6e-05
+snap_top,synth_cells,45307
+snap_top,timed_endpoints,67392
+snap_top,wire_length_um,776760

@@ -10,9 +10,9 @@ partition `snap_lane`, hardened once and placed eight times, and the top
 `snap_top` with the bitmaps, the lane arbiter, the journal and the AXI4-Lite
 register port, with 21 SRAM macros.
 
-![snap_top after routing, pass-7: eight lanes in a row, two bitmap memories over each, the journal column at the east](doc/images/snap_top_route.png)
+![snap_top after routing, pass-13: eight lanes in a row, two bitmap memories over each, the journal column at the east](doc/images/snap_top_route.png)
 
-![snap_lane after routing, pass-7](doc/images/snap_lane_route.png)
+![snap_lane after routing, pass-13](doc/images/snap_lane_route.png)
 
 The thirteenth pass (run pass-13) repairs four faults of the RTL and one
 of the own checks: the register port decodes address bits 11:2 only, a
@@ -21,12 +21,26 @@ writes of one step to one word leave as one set mask, a scan pass reads a
 word each core cycle (it took three), and a pending row now covers only the
 misses that it names at no worse than their figures (commits 2f43e19,
 0359221, 83f2a43, 2e583d1, ac3aef2; `runs/pass-13.rst`). Each repair has a
-test in the project's benches that failed on the RTL before it. Both levels
-are laid out again from synthesis on the repaired RTL. The lane is **SIGNOFF PASS** on the repaired RTL (pass-13: 27 checks, setup +0.9 ps, hold +2.7 ps, in its frozen outline at 63.6% utilization, a listed miss of the 58% target).
-The top is rebuilt on the repaired RTL (pass-13: placement +9.5 ps, clock tree +8.8 ps, global route -33.5 ps after repair with no overflow, detailed route clean); its ECO, final stage and sign-off had not run when the pass stopped.
-The last sign-off of the top, **SIGNOFF PASS** on pass-12's layout of the
-RTL before these repairs (29 checks, setup +0.2 ps, hold +1.2 ps), no
-longer describes the repository's RTL.
+test in the project's benches that failed on the RTL before it and passes
+now. Both levels were laid out again from synthesis on the repaired RTL.
+
+Both levels are signed off by the sign-off command on this layout: the
+lane with SIGNOFF PASS in 27 checks and the top with SIGNOFF PASS in 29
+checks, setup +0.1 ps and hold +0.5 ps at worst in every mode and corner
+(runs/signoff.csv, `runs/pass-13.rst` section 5.5). The top's first
+complete run failed its static IR drop on VDD, 2.09% at the lane pins,
+once each lane counted with its own 11.33 mW; a stage after the ECO
+(`flow/grid_fill.tcl`) now adds VDD straps on the M7 tracks over the lanes
+that the top's signals leave free, and the drop is 1.87%.
+
+The RTL was frozen for layout at commit c6ea8c0. It changed after that
+in 6dda098 (each lane's own `ctl_abort` register at the top), 419b83a
+(SLVT clock-path wrapper cells) and the repairs of pass-13 (2f43e19,
+0359221, 83f2a43, 2e583d1, with a comment in 4f73cf2). The lane's outline
+stays the one frozen with it (52.38 x 104.76 um). No ECO script or metal patch of an earlier layout is
+needed by this one: the ECO (`flow/eco.tcl`) and the top's supply straps
+over the lanes (`flow/grid_fill.tcl`) are scripted stages of the flow that
+run on every build.
 
 ## Targets and results
 
@@ -35,21 +49,21 @@ far, and names the run that gave each (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core period | 833.3 ps | lane: sign-off setup +4.6 ps, hold +4.1 ps in every mode and corner (pass-10); top: sign-off setup +0.2 ps, hold +1.2 ps in every mode and corner (pass-12) | pass-10, pass-12 |
-| Placed timing within 5% of the period | WNS >= -42 ps | lane -18.0 ps (pass-4); top +11.3 ps at placement, +0.4 ps after the clock tree | pass-4, pass-7 |
-| Journal rate | at most 18 cycles per 8 segments | 18.0 | sign-off bench, pass-6 |
-| Placed cells, whole block | about 193,000 | 208,399 routed (8 x 19,148 + 55,215), 8.0% over at READ_BUFFER_DEPTH = 2 | pass-12 |
-| SLVT share | at most 28% of cells | lane 20.7% (pass-10), top 9.7% | pass-12 |
-| Lane utilization | 58% | 58.7% routed (58.1% by `check_utilization`) | pass-10 |
-| Block aspect, lanes | 3:1, lanes 1:2 | 609.12 x 203.04 um; lane 52.38 x 104.76 um (2.0000:1) | pass-6 |
-| Channels | at most 10 um | at most 10.000 um (check_outline passes) | pass-6 |
-| Skew within a level | 80 ps | flat, func: every ratio crossing within 80 ps at SS and FF, the top's clk_half to clk_core crossing at 21.9 ps (SS) and 15.8 ps (FF) (crossing report); top clk_core tree spread 84.0 ps on placement parasitics (check_clock_tree, missed) | pass-12 |
-| Skew across the hierarchy | 100 ps | flat: every lane interface meets 100 ps in func and shift at SS and FF, and setup and hold meet there | pass-12 |
-| Insertion delay | 595 / 715 ps | flat, SS: every lane meets both (clk_core sinks to 581.5 ps, divided sinks to 597.0 ps, trunk spread 2.2 ps); 36 of the top's 12,496 clk_core sinks exceed 595 ps, to 612.6 ps at a journal memory (pass-11: 1,325, 629.6 ps) | pass-12 |
-| Mutants, coverage | 85% / 90% | lane 28 of 30 (93.3%), by the top bench alone 26 of 30 (86.7%) and 19 of 20 of the control draw (mutants-12); top 29 of 30 (96.7%); lines and branches 100% (lane), 99.8% and 99.5% (top) | pass-6, mutants-12 |
-| Lane power | none | 10.25 mW (workload, TT) | pass-10 |
-| Static IR drop | 1.0% lane, 2.0% top | lane 0.39% (2.76 mV, pass-10); top 1.91% VDD (13.4 mV), 1.81% VSS (met) | pass-12 |
-| Sign-off | SIGNOFF PASS at both levels | lane: SIGNOFF PASS, 27 checks (pass-10, the same layout); top: SIGNOFF PASS, 29 checks (pass-12) | pass-10, pass-12 |
+| clk_core period | 833.3 ps | lane: sign-off setup +0.9 ps, hold +2.7 ps in every mode and corner; top: sign-off setup +0.1 ps, hold +0.5 ps in every mode and corner | pass-13 |
+| Placed timing within 5% of the period | WNS >= -42 ps | lane +27.7 ps, top +23.3 ps at placement (ideal clocks) | pass-13 |
+| Journal rate | at most 18 cycles per 8 segments | 18.0 (both levels' sign-off bench); the table rows of Specification 8.4 at 18.0 (top bench, `test=closing`) | pass-13 |
+| Placed cells, whole block | about 193,000 | 232,806 routed (8 x 21,467 + 61,070), 20.6% over at READ_BUFFER_DEPTH = 2 | pass-13 |
+| SLVT share | at most 28% of cells | lane 16.6%, top 7.7% | pass-13 |
+| Lane utilization | 58% | 63.6% by `check_utilization` in the frozen outline (missed, listed) | pass-13 |
+| Block aspect, lanes | 3:1, lanes 1:2 | 609.12 x 203.04 um; lane 52.38 x 104.76 um (2.0000:1) | pass-13 |
+| Channels | at most 10 um | 9.972 to 10.000 um (check_outline passes) | pass-13 |
+| Skew within a level | 80 ps | flat, func: every ratio crossing within 80 ps at SS and FF, the top's clk_half to clk_core crossing at -14.8 ps (SS) and -17.4 ps (FF) (crossing report); top clk_core tree spread 86.4 ps on placement parasitics (check_clock_tree, missed; 84.0 ps in pass-12) | pass-13 |
+| Skew across the hierarchy | 100 ps | flat: every lane interface meets 100 ps in func and shift at SS and FF (to -55.4 ps in func and -66.0 ps in shift, both at SS), and setup and hold meet there | pass-13 |
+| Insertion delay | 595 / 715 ps | flat, SS: lanes 0 to 3 meet 595 ps (to 593.1 ps), lanes 4 to 7 miss it at 166 of their 9,148 clk_core sinks (to 596.7 ps); 3 of the top's 13,696 clk_core sinks exceed it (to 613.2 ps at a journal memory); every divided sink meets 715 ps (to 605.2 ps) (missed, listed) | pass-13 |
+| Mutants, coverage | 85% / 90% | lane 28 of 30 (93.3%) and 19 of 20, by the top bench alone 27 of 30 and 18 of 20 (90.0%); top 28 of 30 (93.3%) and 15 of 20 (75.0%); lines and branches 99.1% and 98.8% (lane), 99.4% and 99.0% (top) | pass-13 |
+| Lane power | none | 11.33 mW (workload, TT) | pass-13 |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.32% VDD (2.24 mV), 0.24% VSS; top 1.87% VDD (13.1 mV), 1.88% VSS (13.2 mV), each lane at its own 11.33 mW | pass-13 |
+| Sign-off | SIGNOFF PASS at both levels | lane: SIGNOFF PASS, 27 checks; top: SIGNOFF PASS, 29 checks | pass-13 |
 
 ## Status
 
@@ -60,30 +74,30 @@ What is built and checked:
   Bench, coverage and mutants pass at both levels.
 - Two Murphi models (`model/murphi/`), run by `make model` outside CI.
 - Constraints for the func and shift modes of both levels (`constraints/`).
-- The flow (`flow/`): synthesis, floorplan with scan flops, power grid,
-  placement with chain stitching, clock trees, fast-corner hold repair,
-  global and detailed routing, an ECO on the routed database (the
-  router's last violations, like-footprint swaps for setup at the slow
-  corner, short repeaters taken out and weak drivers sized up on the
-  paths still failing, swaps for hold at the fast corner, then routed
-  delay cells on the hold paths that no swap mended, in both modes and in
-  two rounds), the final views
-  and the layout stream, and the lane's abstract (open pin bands) and
-  timing views, one corner a session, each serving both modes. At the
-  top, `clk_core` and `clk_test` reach the lanes over spines placed by
-  script (`flow/clock_spine.tcl`).
-- Both levels built again, routed and streamed to GDS from the
-  repository (run pass-10, as in pass-6 before it; in pass-11 the top
-  again from synthesis on pass-10's lane, and in pass-12 from its clock-tree
-  stage): the lane signed off;
-  the top routed with no violation and judged in full by the sign-off
-  command, with every miss listed; flat timing of the eight lanes with the top on both levels'
-  SPEF, the block's insertion from it, and the crossing report
-  (`doc/crossing_report.rst`, generated by `make crossing-report`); the
-  scan shift simulation of both levels on their final layouts.
-- The hand-off views of both levels (`make views VIEWS_RUN=pass-12`),
-  written from the routed databases of pass-12 (the lane's is pass-10's)
-  and each read back by the
+- The flow (`flow/`): synthesis (the lane's CRC engine mapped in an ABC
+  run of its own), floorplan with scan flops, power grid, placement with
+  chain stitching, clock trees, fast-corner hold repair, global and
+  detailed routing, an ECO on the routed database (the router's last
+  violations, like-footprint swaps for setup at the slow corner, short
+  repeaters taken out, weak drivers sized up and repeaters on long wires
+  over the slew limit, the swaps once more, swaps for hold at the fast
+  corner, then routed delay cells on the hold paths that no swap mended,
+  in both modes and in two rounds), at the top VDD straps on the free M7
+  tracks over the lanes, the final views and the layout
+  stream, and the lane's abstract (open pin bands) and timing views, one
+  corner a session, each serving both modes. At the top, `clk_core` and
+  `clk_test` reach the lanes over spines placed by script
+  (`flow/clock_spine.tcl`).
+- Both levels laid out again from synthesis on the repaired RTL and
+  streamed to GDS (run pass-13): the lane signed off; the top signed off as well, after VDD straps were added on free M7 tracks over the lanes (`flow/grid_fill.tcl`);
+  flat timing of the eight lanes with the top on both levels' SPEF (116
+  rows met), the block's insertion from it, and the crossing report
+  (`doc/crossing_report.rst`, 50 rows met); the lane views against flat
+  timing (`make check-lane-views`, pass at SS and FF on the top before
+  its VDD straps); the scan shift simulation of both levels on their
+  final layouts.
+- The hand-off views of both levels (`make views VIEWS_RUN=pass-13`),
+  written from the routed databases of pass-13 and each read back by the
   tool that consumes it: KLayout for the GDS, OpenROAD for the LEF, the
   Liberty views and the LVS netlists, sta for the netlists, SPEF and SDC
   (`doc/integration.rst`, section 8).
@@ -93,27 +107,28 @@ What is built and checked:
   shift simulation, flat timing of the eight lanes with the top, the
   block's insertion delay from flat timing, the lane views against flat
   timing, the crossing report, and the power grid's joins and track
-  share. Each is seen to fail on a bad input (`make checks-test`, `make
-  scan-sim-test`, `make flat-test`, `make insertion-test`, `make
+  share. A pending row covers only the misses that it names, at no worse
+  than their figures (`scripts/pending_cover.py`). Each check is seen to
+  fail on a bad input (`make checks-test`, `make pending-cover-test`,
+  `make check-clock-tree-pending-test`, `make scan-sim-test`, `make
+  flat-test`, `make insertion-test`, `make insertion-pending-test`, `make
   check-lane-views-test`, `make crossing-report-test`, `make views-test`,
   `tests/cases/grid_unjoined_bank.tcl`).
 
-What is open is listed in `signoff/pending` and in `runs/pass-12.rst`
-(sections 4 to 7). In short:
+What is open is listed in `signoff/pending` and in `runs/pass-13.rst`
+(sections 5 and 6). In short:
 
-- Insertion delay (pass-12, flat, SS): every lane meets 595 and 715 ps,
-  but 36 of the top's 12,496 `clk_core` sinks exceed 595 ps, to 612.6 ps
-  at the journal memories, at the east end of the core tree.
-- The top's `clk_core` tree: spread 84.0 ps against 80 on placement
-  parasitics (`check_clock_tree`); the lane's divided roots at 179.2 and
-  209.1 ps against 120.
-- The failing cases of `make check-lane-views` (among them
-  `tests/cases/lane_view_ideal_edge.py`) have not been seen to fail since
-  pass-11's changes to the check, and `make check-lane-views` itself was
-  not run to completion on pass-12's layout (it passed on pass-11's).
-- The views' manifest of pass-12 names commit 3276f3a marked dirty: the
-  layout pictures of the same session were not yet committed when it was
-  written.
+- Insertion delay (flat, SS): lanes 4 to 7 miss 595 ps by at most 1.7 ps
+  at their latest `clk_core` sinks, and 3 of the top's sinks exceed it, to
+  613.2 ps at the journal memories. The trunk to the lanes' pins rose to
+  289.9 to 293.8 ps and the repaired lane's own tree to 302 to 303 ps.
+- The top's `clk_core` tree: spread 86.4 ps against 80 on placement
+  parasitics (`check_clock_tree`); the lane's divided roots at 172.1 and
+  205.4 ps against 120.
+- The lane's utilization, 63.6% against 58%, in the outline frozen with
+  the RTL.
+- The whole block's placed cells, 20.6% over the plan's 193,000.
+- Three lane mutants survive with no test (`runs/mutants-13.rst`).
 - The locked planned sizes are twice the specification's estimates
   (`locked_cells_estimate`).
 
@@ -133,14 +148,16 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, whose files are read in place.
 | Command | Result |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants of both levels, the lane through global placement with its checks, the early sign-off of both levels, the floorplan, utilization, outline, SLVT and four-state checks and their failing cases |
-| `make gds-lane`, `make abstract-lane`, `make gds-top` | each level to its GDS; the lane's LEF and a timing view for each corner |
-| `make views VIEWS_RUN=pass-12` | the hand-off views of both levels in `build/views`: GDS, LEF, Liberty, netlists, SPEF and self-contained SDC, each read back by its tool, and `MANIFEST.csv` with their SHA-256, the commit and the run |
+| `make gds-lane`, `make abstract-lane`, `make gds-top` | each level to its GDS (the top's through `grid-fill-top`, the VDD straps over the lanes); the lane's LEF and a timing view for each corner |
+| `make views VIEWS_RUN=pass-13` | the hand-off views of both levels in `build/views`: GDS, LEF, Liberty, netlists, SPEF and self-contained SDC, each read back by its tool, and `MANIFEST.csv` with their SHA-256, the commit and the run |
 | `make views-test` | the views' readback on an SDC that names a missing port, a truncated LEF and a missing file, each of which must fail |
 | `make signoff` | every level rebuilt and judged by the sign-off command, then the project's own checks |
-| `make checks-lane`, `make checks-top`, `make scan-sim`, `make flat` | the project's own checks on a given `DATABASE` |
+| `make checks-lane`, `make checks-top`, `make scan-sim`, `make flat` | the project's own checks on a given `DATABASE`; `make flat` times wires only with `FLAT_LANE_SPEF` and `FLAT_TOP_SPEF` given, as `make signoff` gives them |
 | `make insertion`, `make check-lane-views` | the block's clock insertion from flat timing against 595 and 715 ps, with the trunk's and each level's share; the lane views against flat timing at every lane pin (south, reset and north), with 5% variation in both runs |
-| `make crossing-report CROSSING_RUN=pass-6` | `doc/crossing_report.rst` from the flat-timing summary, with setup, hold and skew at every ratio crossing against 80 and 100 ps |
+| `make crossing-report CROSSING_RUN=pass-13 FLAT_LANE_SPEF=build/snap_lane/6_final.spef FLAT_TOP_SPEF=build/snap_top/6_final.spef` | `doc/crossing_report.rst` from the flat-timing summary (flat timing is run again when its parasitics differ from the summary's), with setup, hold and skew at every ratio crossing against 80 and 100 ps |
 | `make model` | the Murphi model checks |
-| `make pictures` | `doc/images/*.png` from a DEF of each level's final database, or of `PICTURE_LANE_DB` and `PICTURE_TOP_DB` (`scripts/layout_picture.py`); the pictures of pass-6 came from `make pictures-lane PICTURE_RUN=pass-6` and `make pictures-top PICTURE_RUN=pass-6` on the final databases, with `PICTURE_LANE_IR` and `PICTURE_TOP_IR` at the sign-off runs' `ir/VDD.voltage.csv` |
+| `make lane-depths` | the lane bench's `test=gather_rate` at READ_BUFFER_DEPTH 1 and 4 (Verilator), in `make ci` |
+| `make pending-cover-test`, `make check-clock-tree-pending-test`, `make insertion-pending-test` | the pending rows' cover rule on an unlisted item, a worse figure and a miss without an item, each of which must fail; the last two on a built layout |
+| `make pictures` | `doc/images/*.png` from a DEF of each level's final database, or of `PICTURE_LANE_DB` and `PICTURE_TOP_DB` (`scripts/layout_picture.py`); the pictures of pass-13 came from `make pictures-lane PICTURE_RUN=pass-13` and `make pictures-top PICTURE_RUN=pass-13` on the final databases, with `PICTURE_LANE_IR` and `PICTURE_TOP_IR` at the sign-off runs' `ir/VDD.voltage.csv` |
 
 The flow's stages run at thread counts pinned by level (`LANE_THREADS` 8, `TOP_THREADS` 8 to global routing, `TOP_ROUTE_THREADS` 12 for routing, ECO and final), at which the recorded layouts were built, so a rebuild repeats them; `NUM_THREADS` (default 4) sets the other tools' count.
