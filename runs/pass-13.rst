@@ -412,9 +412,14 @@ pictures-outline`` with ``PICTURE_RUN=pass-13``); the top's IR map and
 power grid were drawn again from the database with the VDD straps and
 the passing sign-off run's voltages.
 
-The hand-off views are written by ``make views VIEWS_RUN=pass-13`` from
-the final databases of both levels, each read back by the tool that
-consumes it.
+``make views VIEWS_RUN=pass-13`` at commit ``e2f6315`` (a clean
+checkout) wrote the 16 hand-off views of both levels from their final
+databases, the top's with the VDD straps, and read each back: the GDS in
+KLayout, the LEF and the LVS netlists in OpenROAD (276,557 top instances
+linked, every supply pin connected), and the netlists, SPEF and SDC in
+sta in both modes. ``build/views/MANIFEST.csv`` gives their SHA-256; the
+lane's GDS is ``b246c42d...``, the one that the lane's sign-off judged,
+and the top's ``1b240181...``.
 
 6 Weaknesses and items open
 ===========================
