@@ -465,3 +465,11 @@ and the top's ``1b240181...``.
   ``final_source``; the Makefile's ``FINAL_INPUT`` (``6_2_grid.odb``)
   overrides it, because an edit of the configuration would rebuild the
   whole top.
+
+7 Continuous integration
+========================
+
+``.ci/run`` in a fresh clone of commit ``e2f6315`` (``env -i`` with PATH,
+FLOW_HOME and PDK_ROOT, an empty HOME, ``SIGNOFF_JOBS=3`` and
+``LANE_THREADS=3``, beside the project's own checks) passed in 37
+minutes. The later commits change only the run records.
