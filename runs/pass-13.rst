@@ -306,6 +306,11 @@ that change, timed the layout again without wire delays and wrote a
 report of 17 missed rows that names no parasitics; the report was
 discarded and made again from a run with both SPEF files.
 
+``make -j 2 check-lane-views`` passed at SS and FF on the final top, as it
+had before the straps: every slack of the lane views lies within 30 ps of
+flat timing at the 7,248 lane pins (at SS the inputs from -11.3 ps of
+setup at ``u_lane7/bm_scan_index[2]`` to +12.3 ps of hold).
+
 ``make insertion`` (before the VDD straps) failed first under the pending rows of pass-12, as the
 repaired rule must: the top's row named 36 sinks to 612.6 ps, the new
 layout has 3 sinks to 613.2 ps, and lanes 4 to 7, which no row named,

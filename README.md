@@ -93,8 +93,8 @@ What is built and checked:
   flat timing of the eight lanes with the top on both levels' SPEF (116
   rows met), the block's insertion from it, and the crossing report
   (`doc/crossing_report.rst`, 50 rows met); the lane views against flat
-  timing (`make check-lane-views`, pass at SS and FF on the top before
-  its VDD straps); the scan shift simulation of both levels on their
+  timing (`make check-lane-views`, pass at SS and FF on the final top);
+  the scan shift simulation of both levels on their
   final layouts.
 - The hand-off views of both levels (`make views VIEWS_RUN=pass-13`),
   written from the routed databases of pass-13 and each read back by the
