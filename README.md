@@ -27,9 +27,9 @@ now. Both levels were laid out again from synthesis on the repaired RTL.
 Both levels are signed off by the sign-off command on this layout: the
 lane with SIGNOFF PASS in 27 checks and the top with SIGNOFF PASS in 29
 checks, setup +0.1 ps and hold +0.5 ps at worst in every mode and corner
-(runs/signoff.csv, `runs/pass-13.rst` section 5.5). The top's first
-complete run failed its static IR drop on VDD, 2.09% at the lane pins,
-once each lane counted with its own 11.33 mW; a stage after the ECO
+(runs/signoff.csv, `runs/pass-13.rst` section 5.5). An earlier
+complete run of the top failed its static IR drop on VDD, 2.09% at the
+lane pins, once each lane counted with its own 11.33 mW; a stage after the ECO
 (`flow/grid_fill.tcl`) now adds VDD straps on the M7 tracks over the lanes
 that the top's signals leave free, and the drop is 1.87%.
 
@@ -128,7 +128,12 @@ What is open is listed in `signoff/pending` and in `runs/pass-13.rst`
 - The lane's utilization, 63.6% against 58%, in the outline frozen with
   the RTL.
 - The whole block's placed cells, 20.6% over the plan's 193,000.
-- Three lane mutants survive with no test (`runs/mutants-13.rst`).
+- Three lane mutants survive with no test (`runs/mutants-13.rst`), and
+  seven survive the top's sign-off run (two of the draw `all`, five of
+  `control`), which were not studied in this pass.
+- The top's ECO was resumed by hand at its delay-cell step in pass-13; a
+  run of the whole stage through `make` with the committed scripts was
+  not made.
 - The locked planned sizes are twice the specification's estimates
   (`locked_cells_estimate`).
 
