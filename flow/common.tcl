@@ -254,12 +254,46 @@ if {![info exists clock_balance_step]} {
 }
 
 # Delay buffers ahead of the functional input of each earlier tree's test
-# mux, one at a time, until each tree's mean sink arrival is within half a
-# buffer of the latest one's. roots holds pairs of clock and that mux input
-# pin. In shift mode the test clock enters behind the buffers, so the trees
-# stay as balanced as they were built, without the divider's delay.
+# mux until each tree's mean sink arrival reaches the latest one's. roots
+# holds pairs of clock and that mux input pin. Whole delay buffers go in
+# while one fits below the target; the last step then takes the master of
+# clock_fine_buffers that lands the mean closest to the target without
+# passing it by more than clock_balance_tolerance, or none. Rounding to the
+# nearest whole buffer put the lane's clk_core sinks 4.8 ps past its
+# divided trees in pass-13, and the east lanes' latest sinks past 595 ps in
+# flat timing. In shift mode the test clock enters behind the buffers, so
+# the trees stay as balanced as they were built, without the divider's
+# delay.
+if {![info exists clock_fine_buffers]} {
+  set clock_fine_buffers {
+    BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
+    BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R
+  }
+}
+if {![info exists clock_balance_tolerance]} {
+  set clock_balance_tolerance 1.0
+}
+
+# Takes a one-input buffer out and joins its loads to its input net
+proc remove_clock_buffer {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 17 "no buffer $name to remove"
+  }
+  set in_net  [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+
 proc balance_clock_roots {roots buffer {floor ""}} {
-  global clock_balance_step
+  global clock_balance_step clock_fine_buffers clock_balance_tolerance
   if {[llength $roots] < 2} {
     return
   }
@@ -275,7 +309,7 @@ proc balance_clock_roots {roots buffer {floor ""}} {
     set step 0
     set mean [dict get $means $clock]
     set gain $clock_balance_step
-    while {$target - $mean > 0.5 * $gain && $step < 20} {
+    while {$target - $mean >= $gain && $step < 20} {
       insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin] \
         -buffer_name balance_${clock}_$step
       estimate_parasitics -placement
@@ -287,8 +321,39 @@ proc balance_clock_roots {roots buffer {floor ""}} {
         break
       }
     }
-    utl::info FLW 10 [format "%s: %d delay buffers, mean sink arrival %.1f ps, target %.1f ps" \
-      $clock $step $mean $target]
+    set fine none
+    if {$target - $mean > $clock_balance_tolerance && $step < 20} {
+      insert_buffer -buffer_cell [lindex $clock_fine_buffers 0] \
+        -load_pins [get_pins $pin] -buffer_name balance_${clock}_$step
+      # insert_buffer appends a number to the name: the new buffer is the
+      # driver of the mux pin
+      set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+      set name [get_full_name [get_cells -of_objects $driver]]
+      if {![string match balance_${clock}_$step* $name]} {
+        utl::error FLW 18 "$pin is driven by $name, not by the new delay buffer"
+      }
+      set best_mean $mean
+      foreach master $clock_fine_buffers {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+        estimate_parasitics -placement
+        set next [lindex [clock_sink_arrivals [get_clocks $clock]] 2]
+        if {$next <= $target + $clock_balance_tolerance && \
+            abs($target - $next) < abs($target - $best_mean)} {
+          set best_mean $next
+          set fine $master
+        }
+      }
+      if {$fine eq "none"} {
+        remove_clock_buffer $name
+      } else {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$fine] 0]
+        incr step
+      }
+      estimate_parasitics -placement
+      set mean [lindex [clock_sink_arrivals [get_clocks $clock]] 2]
+    }
+    utl::info FLW 10 [format "%s: %d delay buffers (last %s), mean sink arrival %.1f ps, target %.1f ps" \
+      $clock $step $fine $mean $target]
   }
 }
 
@@ -394,6 +459,72 @@ proc attach_to_leaves {detached buffer} {
     insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin_name] -location [list $x $y] \
       -buffer_name clkbuf_macro_$instance -net_name clknet_macro_$instance
   }
+}
+
+# A macro's own buffer whose pin arrival passes the latest register of its
+# clock takes the first stronger master of clock_buffers that brings it
+# back within, or else the one that reaches it earliest. Two journal
+# memories of pass-13's top, 14 and 24 um from their leaves, reached their
+# pins 19 ps after the latest register through BUFx4 (54 ps in the buffer
+# alone), and set both the top's clk_core insertion and its core tree
+# spread.
+proc size_macro_clock_buffers {masters} {
+  set block [ord::get_db_block]
+  set changed 0
+  set latest {}
+  foreach clock [all_clocks] {
+    set arrivals {}
+    foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
+      if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne "" && abs($arrival) < 1e9} {
+        lappend arrivals $arrival
+      }
+    }
+    if {[llength $arrivals]} {
+      dict set latest [get_name $clock] [tcl::mathfunc::max {*}$arrivals]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_macro_* [$inst getName]]} continue
+    set name [$inst getName]
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {[llength $loads] != 1} {
+      utl::error FLW 19 "$name drives [llength $loads] pins, not one macro clock pin"
+    }
+    set pin [get_pins [lindex $loads 0]]
+    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    if {![dict exists $latest $clock]} continue
+    set limit [dict get $latest $clock]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival <= $limit} continue
+    set first [get_property [get_lib_cells -of_objects [get_cells $name]] name]
+    set best $first
+    set best_arrival $arrival
+    foreach master [lrange $masters [expr {[lsearch $masters $first] + 1}] end] {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+      estimate_parasitics -placement
+      set next [get_property $pin arrival_max_rise]
+      if {$next < $best_arrival} {
+        set best $master
+        set best_arrival $next
+      }
+      if {$next <= $limit} break
+    }
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$best] 0]
+    estimate_parasitics -placement
+    if {$best ne $first} {
+      incr changed
+    }
+    utl::info FLW 20 [format "%s: %s, %s at %.1f ps (was %.1f with %s), latest %s register %.1f ps" \
+      $name $best [get_full_name $pin] [get_property $pin arrival_max_rise] $arrival $first $clock $limit]
+  }
+  return $changed
 }
 
 # Delay buffers at each hardened block's clock pin, one at a time, until the

@@ -108,6 +108,10 @@ set_dont_touch [get_nets -of_objects [get_pins $clock_source_pins]]
 # alone put the top's sinks 200 ps later than after repair
 repair_clock_nets
 estimate_parasitics -placement
+if {[size_macro_clock_buffers $clock_buffers]} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 report_clock_latencies cts latency_tree.txt
 
 # ============================================================================
@@ -139,6 +143,10 @@ estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
+# Hold repair may use the level's delay cells, as at TT and FF
+if {[info exists hold_delay_cells]} {
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose -report_file_name [report_file cts check_placement.txt]

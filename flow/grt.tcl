@@ -50,7 +50,11 @@ if {[info exists repair_on_placement] && $repair_on_placement} {
 # out, dominate. Nets are therefore split to at most 24 loads, and slew and
 # capacitance are repaired with a margin. A level that repairs on placement
 # estimates sets a wider one, since those estimates miss the detours.
-set_max_fanout 24 [current_design]
+set max_fanout 24
+if {[info exists repair_max_fanout]} {
+  set max_fanout $repair_max_fanout
+}
+set_max_fanout $max_fanout [current_design]
 set margin 15
 if {[info exists repair_margin]} {
   set margin $repair_margin

@@ -64,6 +64,8 @@ set synth_dont_use_cells [concat $dont_use_cells SDFH*]
 # Physical cells
 set site_name        asap7sc7p5t
 set tap_cell         TAPCELL_ASAP7_75t_L
+# The flop that dfflibmap gives every register, from the first flavour
+set phase_flop_master DFFHQNx1_ASAP7_75t_L
 set tie_high_cell    TIEHIx1_ASAP7_75t_L
 set tie_low_cell     TIELOx1_ASAP7_75t_L
 set scan_lockup_cell DLLx1_ASAP7_75t_L

@@ -30,6 +30,17 @@ set keep_registers {
 set abc_delay_ps 833
 set abc_driver   BUFx2_ASAP7_75t_L
 set abc_load_ff  3.898
+# The lane's cells must fit 58% of the outline frozen at the RTL freeze
+# (check_utilization, within 2 points). The settings marked "area" below
+# took the repaired lane from 63.6% (pass-13) to 59.8% at global route in
+# a trial at 7 threads (runs/pass-14.rst, section 2).
+# Area: ABC maps without its fanout buffers (the 'buffer -c' step), which
+# placement's repair replaced in any case (12 um2 at placement).
+set abc_buffering 0
+# Area: flops store the complement of their register, so that QN gives the
+# value and no inverter follows the flop (1,439 INVx1 to 526, 56 um2 of
+# the synthesized lane)
+set flop_phase_inversion 1
 
 # ============================================================================
 # Constraints
@@ -163,7 +174,16 @@ set abstract_closed_layers {M1 M2 M3 M4 M5}
 # same load, which the block's 595 ps insertion needs
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-set hold_margin       10
+# Area: the repair's hold margin is 5 ps over the SDC's 10 ps of hold
+# uncertainty, and hold repair may use the kit's two smaller delay cells.
+# With 10 ps and BUFx2 only, pass-13's lane took 1,099 hold buffers (80
+# um2); of the endpoints under 10 ps at FF after the tree, 576 of 922 met
+# hold with their uncertainty and only wanted the margin.
+set hold_margin       5
+set hold_delay_cells  {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}
+# Area: nets are split at 32 loads in the global-route repair (24 by
+# default); slew and capacitance are repaired with their margin as before
+set repair_max_fanout 32
 # A gap's filler must match the threshold implant of its neighbours, so
 # fillers of all three flavours are offered
 set fill_cells {}
@@ -177,7 +197,12 @@ foreach tag {L R SL} {
 # Clock pins buffered at the pin; at the top clk_core starts its trunk
 set clock_port_buffers {clk_core clk_test}
 set clock_tree_nets     {core_clock half_clock quarter_clock}
-set clock_tree_options  {}
+# Area and insertion: no dummy loads at the leaves (316 cells, 44 um2 in
+# pass-13), and leaves of up to 30 sinks, where the builder had chosen 10
+# (372 leaf buffers, 65 um2). The trees then have one level less: the
+# divided trees' mean sink arrival fell from 294.4 ps (pass-13) to 278.7
+# ps in the trial, and the core tree is delayed to it.
+set clock_tree_options  {-dont_use_dummy_load -sink_clustering_size 30 -sink_clustering_max_diameter 50}
 set clock_balance_roots {
   clk_core u_core_mux.u_cell/B2
   clk_half u_half_mux.u_cell/B2
@@ -203,6 +228,14 @@ set test_clock_pairs {
 set clock_source_masters {
   u_divider.half_q_reg    DFFHQNx3_ASAP7_75t_SL
   u_divider.quarter_q_reg DFFHQNx3_ASAP7_75t_SL
+}
+# The inverter that synthesis puts between each divider flop's QN and its
+# clock buffer was INVx1 (25 ps for clk_half, 32 ps in RVT for clk_qtr at
+# SS in pass-13). The divided trees set the lane's insertion, since the
+# core tree is delayed to them.
+set clock_path_driver_masters {
+  u_half_buffer.u_cell/A    INVx3_ASAP7_75t_SL
+  u_quarter_buffer.u_cell/A INVx3_ASAP7_75t_SL
 }
 set detached_clock_pins {}
 set clock_trunk_nets    {}

@@ -24,10 +24,10 @@ own-checks:
 	$(MAKE) flat FLAT_LANE_SPEF=$(BUILD)/snap_lane/6_final.spef FLAT_TOP_SPEF=$(BUILD)/snap_top/6_final.spef
 	$(MAKE) insertion FLAT_LANE_SPEF=$(BUILD)/snap_lane/6_final.spef FLAT_TOP_SPEF=$(BUILD)/snap_top/6_final.spef
 
-# The lane's sign-off runs beside the top's build, which needs only the
-# lane's views
+# The top's synthesis runs beside the lane's build, and the lane's sign-off
+# beside the top's layout, which needs only the lane's views
 signoff:
-	$(MAKE) $(BUILD)/snap_lane/6_final.gds $(LANE_VIEWS)
+	$(MAKE) -j 2 $(BUILD)/snap_lane/6_final.gds $(LANE_VIEWS) $(BUILD)/snap_top/synth.v
 	$(MAKE) -j 2 signoff-lane $(BUILD)/snap_top/6_final.gds
 	$(MAKE) signoff-top
 	$(MAKE) own-checks
