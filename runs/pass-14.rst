@@ -1,0 +1,197 @@
+==================================================================
+pass-14: the repaired RTL laid out again for area and insertion
+==================================================================
+
+1 Runs
+======
+
+Pass-13 laid out the repaired RTL and the sign-off command passed both
+levels, but the layout missed targets that the layout before the repairs
+met: the lanes' ``clk_core`` insertion (lanes 4 to 7 over 595 ps in flat
+timing), the lane's utilization (63.6% against 58% within 2 points), and
+the top's insertion and core tree spread past their best listed figures
+(613.2 against 612.6 ps, 86.4 against 84.0 ps). Its top also came from
+an ECO resumed by hand at the delay-cell step, and its passing top
+sign-off was a run of its own after the supply-strap stage was added.
+
+Pass-14 changes only the flow (commit ``e5278f1``) and lays both levels
+out again in one ``make signoff SIGNOFF_JOBS=8`` run, in a fresh clone of
+that commit with an empty build folder, at the Makefile's thread counts
+(lane 8, top 8 to global route and 12 from routing on). The run started
+at 23:51 UTC on 2026-12-29.
+
+2 Changes and the trials that decided them
+==========================================
+
+2.1 Pending rows
+----------------
+
+``signoff/pending`` holds the figures of the layout before the repairs
+again (commit ``97f521d``): no row for the lanes' insertion or the lane's
+utilization, which pass-12 and pass-10 met, and pass-12's figures for the
+top's insertion (612.6 ps at 36 sinks) and core tree spread (84.0 ps). On
+pass-13's layout the three checks then fail, as they must:
+
+* ``make insertion``: 5 groups failed; ``top_clk_core`` 613.2 ps, worse
+  than the row's 612.6 ps; lanes 4 to 7 at 595.4, 595.2, 596.7 and 595.8
+  ps in no row.
+* ``make check-clock-tree-top DATABASE=build/snap_top/6_final.odb``:
+  spread 86.4 ps, worse than the row's 84 ps.
+* ``make check-utilization-lane DATABASE=build/snap_lane/6_final.odb``:
+  63.6%, in no row.
+
+2.2 Where the lane's area went
+------------------------------
+
+The lane's outline (52.38 x 104.76 um, core 5,152.6 um2) is frozen. The
+utilization check passes up to 60.0% of the core, 3,091 um2 of cells.
+Pass-13's routed lane held 3,277.5 um2. By stage, on its databases
+(cells without taps, fill or decap):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Stage
+     - um2
+     - Grown by
+   * - Synthesis
+     - 2,664
+     - 3,600 flops (1,050 um2), 1,426 ABC fanout buffers (104 um2), 1,439
+       inverters after QN outputs (63 um2)
+   * - Floorplan (scan flops)
+     - 2,926
+     - scan flops for flops (+262)
+   * - Placement
+     - 3,017
+     - port buffers (67 um2), placement's repair (69 um2); most ABC
+       buffers taken out by the repair
+   * - Clock tree and hold repair
+     - 3,231
+     - 1,099 hold buffers (80 um2), 372 leaf buffers of about 10 sinks
+       each (65 um2), 316 dummy loads (44 um2)
+   * - Global route
+     - 3,273
+     - 486 buffers from the fanout limit of 24 (35 um2)
+   * - Routed, ECO
+     - 3,277
+     - 46 hold delay cells
+
+Synthesis itself has little to give: mapped module by module, ABC's
+delay script gave 2,670 um2, its area script 3,134 um2 (upsized to the
+833 ps target) and one round of the delay script 2,672 um2. An ABC run
+without its fanout buffers gave 2,558 um2, and a redundancy pass on the
+flops (``opt_dff -sat``) removed none of the 3,600. Clock gates inferred
+by synthesis would take the lane to 2,284 um2, but the requirements put
+clock gates behind wrappers in the RTL, and this pass changes no RTL.
+
+2.3 Lane trials
+---------------
+
+Each trial ran the lane from synthesis to global route in its own build
+folder from a copy of the working tree. Figures are cells at global
+route against the frozen core, setup at SS at the stage's end, and the
+mean sink arrival of the divided ``clk_half`` tree, which the core tree
+is delayed to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 16 10 10 12
+
+   * - Trial
+     - Settings (each adds to the one before unless said)
+     - Cells at global route
+     - Setup
+     - Overflow
+     - clk_half mean
+   * - pass-13
+     - as signed off
+     - 3,272.8 um2 (63.5%)
+     - -0.3 ps
+     - 192
+     - 294.4 ps
+   * - X1
+     - ABC without fanout buffers, no dummy loads, INVx3 SLVT after the
+       divider flops, the balance's last step landing below its target
+     - 3,209.7 um2 (62.3%)
+     - +2.5 ps
+     - 192
+     - 291.5 ps
+   * - X2
+     - leaves of up to 20 sinks; hold repair at TT and FF with HB1 to HB4
+     - 3,172.6 um2 (61.6%)
+     - +0.8 ps
+     - not read
+     - 275.9 ps
+   * - X3
+     - hold margin 5 ps, HB1 and HB2 only, also at SS; fanout limit 32
+     - 3,140.8 um2 (61.0%)
+     - -1.0 ps
+     - not read
+     - 275.9 ps
+   * - X4
+     - flops store their complement; leaves of up to 30 sinks (7 threads)
+     - 3,082.4 um2 (59.8%)
+     - +5.6 ps
+     - 191
+     - 278.6 ps
+   * - X5
+     - X4 with leaves of up to 20 sinks (7 threads)
+     - 3,087.9 um2 (59.9%)
+     - +4.3 ps
+     - not read
+     - 276.3 ps
+
+What each step gave:
+
+* Without ABC's fanout buffers the placed lane was only 12 um2 smaller:
+  placement's repair had taken most of them out anyway.
+* With HB1 to HB4 the repair chose HB4 (0.102 um2) for 628 of its cells,
+  and the hold cells' area stayed at 84 um2. With a 5 ps margin and HB1
+  and HB2 only, 527 HB2 cells took 38 um2. At FF after the tree, 922
+  endpoints were under 10 ps of hold slack; 576 of them met hold with
+  the SDC's 10 ps uncertainty and wanted only the repair's margin.
+* Leaves of 20 sinks (the builder had chosen 10) halved the leaf buffers
+  and took one level out of each tree: the divided trees' mean arrival
+  fell by 16 ps, and so does the core tree, which is delayed to it.
+* A flop that stores the complement of its register gives the value at
+  QN: the inverters after flops fell from 1,439 to 526 and the
+  synthesized lane from 2,555 to 2,500 um2. Dividers and synchronizers,
+  which the SDC and the crossing check find by name, are mapped as before.
+* In X4 the core tree's mean sink arrival landed at 264.3 ps against its
+  278.7 ps target: every master of the last step passed the target by
+  more than 1 ps, and none was taken. The core tree then runs 14 ps ahead
+  of the divided trees; the crossing checks allow 80 ps.
+
+The settings of X4 are committed, at the Makefile's 8 threads.
+
+2.4 The top's memory clock buffers
+----------------------------------
+
+In pass-13's top the journal memories 2 and 3 hung on buffers of their
+own (BUFx4 SLVT) 14.2 and 23.5 um from their leaves, and reached their
+clock pins 19 ps after the latest register of the tree (590.0 ps on
+placement parasitics, against 571.0 ps): 54 ps in the buffer alone. They
+set both the top's latest ``clk_core`` sink in flat timing (613.2 ps) and
+its core tree's spread (86.4 ps). The cts stage now gives such a buffer
+the first stronger master of the clock buffer list that brings its pin
+within the latest register, or else the fastest one. The cts stage run
+again on pass-13's ``5_0_trees.odb`` (a trial folder, 4 threads) sized
+both to BUFx12 SLVT: 505.6 and 506.3 ps against 505.5 ps before the
+balance, from 524.4 and 525.5 ps.
+
+2.5 Clock balance
+-----------------
+
+The balance of the lane's trees added whole delay buffers to the nearest
+buffer of its target, and pass-13's core tree ended 4.8 ps past its
+divided trees (299.2 against 294.4 ps). It now adds whole buffers only
+while one fits below the target, then at most one buffer of the master
+that lands nearest the target without passing it by more than 1 ps
+(``clock_fine_buffers``).
+
+3 The run
+=========
+
+In progress at the time of this record. Its results, the own checks and
+the run table follow when it ends.

@@ -14,38 +14,27 @@ register port, with 21 SRAM macros.
 
 ![snap_lane after routing, pass-13](doc/images/snap_lane_route.png)
 
-The thirteenth pass (run pass-13) repairs four faults of the RTL and one
-of the own checks: the register port decodes address bits 11:2 only, a
-lane's read-buffer slot is busy L + 3 `clk_half` cycles (it was L + 8), two
-writes of one step to one word leave as one set mask, a scan pass reads a
-word each core cycle (it took three), and a pending row now covers only the
-misses that it names at no worse than their figures (commits 2f43e19,
-0359221, 83f2a43, 2e583d1, ac3aef2; `runs/pass-13.rst`). Each repair has a
-test in the project's benches that failed on the RTL before it and passes
-now. Both levels were laid out again from synthesis on the repaired RTL.
+**The design is not signed off.** The last complete layout (run pass-13)
+passed the sign-off command at both levels, but misses targets of the
+specification that stand in `signoff/pending` and fail the project's own
+checks: the insertion delay of lanes 4 to 7, the lane's utilization and
+the top's core tree spread (see Status). The flow was changed for these
+in commit e5278f1, and run pass-14 lays both levels out again with it in
+one `make signoff` run; its figures are not in this README yet
+(`runs/pass-14.rst`).
 
-Both levels are signed off by the sign-off command on this layout: the
-lane with SIGNOFF PASS in 27 checks and the top with SIGNOFF PASS in 29
-checks, setup +0.1 ps and hold +0.5 ps at worst in every mode and corner
-(runs/signoff.csv, `runs/pass-13.rst` section 5.5). An earlier
-complete run of the top failed its static IR drop on VDD, 2.09% at the
-lane pins, once each lane counted with its own 11.33 mW; a stage after the ECO
-(`flow/grid_fill.tcl`) now adds VDD straps on the M7 tracks over the lanes
-that the top's signals leave free, and the drop is 1.87%.
-
-The RTL was frozen for layout at commit c6ea8c0. It changed after that
-in 6dda098 (each lane's own `ctl_abort` register at the top), 419b83a
-(SLVT clock-path wrapper cells) and the repairs of pass-13 (2f43e19,
-0359221, 83f2a43, 2e583d1, with a comment in 4f73cf2). The lane's outline
-stays the one frozen with it (52.38 x 104.76 um). No ECO script or metal patch of an earlier layout is
-needed by this one: the ECO (`flow/eco.tcl`) and the top's supply straps
-over the lanes (`flow/grid_fill.tcl`) are scripted stages of the flow that
-run on every build.
+The RTL was frozen for layout at commit c6ea8c0 and changed after that in
+6dda098, 419b83a, and in 2f43e19, 0359221, 83f2a43 and 2e583d1 (with a
+comment in 4f73cf2). The lane's outline is the one frozen with it (52.38 x
+104.76 um). The ECO (`flow/eco.tcl`) and the top's VDD straps over the
+lanes (`flow/grid_fill.tcl`) are scripted stages of the flow that run on
+every build.
 
 ## Targets and results
 
-The table compares the specification's targets with the figures measured so
-far, and names the run that gave each (records in `runs/`).
+The table compares the specification's targets with the figures of the
+last complete layout, pass-13, made by the flow before commit e5278f1
+(records in `runs/`). A target that it misses is marked so.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -54,16 +43,16 @@ far, and names the run that gave each (records in `runs/`).
 | Journal rate | at most 18 cycles per 8 segments | 18.0 (both levels' sign-off bench); the table rows of Specification 8.4 at 18.0 (top bench, `test=closing`) | pass-13 |
 | Placed cells, whole block | about 193,000 | 232,806 routed (8 x 21,467 + 61,070), 20.6% over at READ_BUFFER_DEPTH = 2 | pass-13 |
 | SLVT share | at most 28% of cells | lane 16.6%, top 7.7% | pass-13 |
-| Lane utilization | 58% | 63.6% by `check_utilization` in the frozen outline (missed, listed) | pass-13 |
+| Lane utilization | 58% | 63.6% by `check_utilization` in the frozen outline (**missed**; the check passes up to 60.0%) | pass-13 |
 | Block aspect, lanes | 3:1, lanes 1:2 | 609.12 x 203.04 um; lane 52.38 x 104.76 um (2.0000:1) | pass-13 |
 | Channels | at most 10 um | 9.972 to 10.000 um (check_outline passes) | pass-13 |
-| Skew within a level | 80 ps | flat, func: every ratio crossing within 80 ps at SS and FF, the top's clk_half to clk_core crossing at -14.8 ps (SS) and -17.4 ps (FF) (crossing report); top clk_core tree spread 86.4 ps on placement parasitics (check_clock_tree, missed; 84.0 ps in pass-12) | pass-13 |
+| Skew within a level | 80 ps | flat, func: every ratio crossing within 80 ps at SS and FF, the top's clk_half to clk_core crossing at -14.8 ps (SS) and -17.4 ps (FF) (crossing report); top clk_core tree spread 86.4 ps on placement parasitics (check_clock_tree, **missed**; the row stands at pass-12's 84.0 ps) | pass-13 |
 | Skew across the hierarchy | 100 ps | flat: every lane interface meets 100 ps in func and shift at SS and FF (to -55.4 ps in func and -66.0 ps in shift, both at SS), and setup and hold meet there | pass-13 |
-| Insertion delay | 595 / 715 ps | flat, SS: lanes 0 to 3 meet 595 ps (to 593.1 ps), lanes 4 to 7 miss it at 166 of their 9,148 clk_core sinks (to 596.7 ps); 3 of the top's 13,696 clk_core sinks exceed it (to 613.2 ps at a journal memory); every divided sink meets 715 ps (to 605.2 ps) (missed, listed) | pass-13 |
+| Insertion delay | 595 / 715 ps | flat, SS: lanes 0 to 3 meet 595 ps (to 593.1 ps), lanes 4 to 7 miss it at 166 of their 9,148 clk_core sinks (to 596.7 ps); 3 of the top's 13,696 clk_core sinks exceed it (to 613.2 ps at a journal memory); every divided sink meets 715 ps (to 605.2 ps) (**missed**; the top's row stands at pass-12's 612.6 ps at 36 sinks, and the lanes have none) | pass-13 |
 | Mutants, coverage | 85% / 90% | lane 28 of 30 (93.3%) and 19 of 20, by the top bench alone 27 of 30 and 18 of 20 (90.0%); top 28 of 30 (93.3%) and 15 of 20 (75.0%); lines and branches 99.1% and 98.8% (lane), 99.4% and 99.0% (top) | pass-13 |
 | Lane power | none | 11.33 mW (workload, TT) | pass-13 |
 | Static IR drop | 1.0% lane, 2.0% top | lane 0.32% VDD (2.24 mV), 0.24% VSS; top 1.87% VDD (13.1 mV), 1.88% VSS (13.2 mV), each lane at its own 11.33 mW | pass-13 |
-| Sign-off | SIGNOFF PASS at both levels | lane: SIGNOFF PASS, 27 checks; top: SIGNOFF PASS, 29 checks | pass-13 |
+| Sign-off | SIGNOFF PASS at both levels from one `make signoff` run, own checks passing, no pending row | **not signed off**: the sign-off command gave SIGNOFF PASS at the lane (27 checks) and at the top (29 checks) in separate runs, the top's ECO was resumed by hand, and rows stand in `signoff/pending` | pass-13 |
 
 ## Status
 
@@ -75,8 +64,10 @@ What is built and checked:
 - Two Murphi models (`model/murphi/`), run by `make model` outside CI.
 - Constraints for the func and shift modes of both levels (`constraints/`).
 - The flow (`flow/`): synthesis (the lane's CRC engine mapped in an ABC
-  run of its own), floorplan with scan flops, power grid, placement with
-  chain stitching, clock trees, fast-corner hold repair, global and
+  run of its own, and the lane's flops storing the complement of their
+  registers), floorplan with scan flops, power grid, placement with
+  chain stitching, clock trees balanced by delay buffers, memory clock
+  buffers sized to their tree, typical- and fast-corner hold repair, global and
   detailed routing, an ECO on the routed database (the router's last
   violations, like-footprint swaps for setup at the slow corner, short
   repeaters taken out, weak drivers sized up and repeaters on long wires
@@ -88,14 +79,13 @@ What is built and checked:
   corner a session, each serving both modes. At the top, `clk_core` and
   `clk_test` reach the lanes over spines placed by script
   (`flow/clock_spine.tcl`).
-- Both levels laid out again from synthesis on the repaired RTL and
-  streamed to GDS (run pass-13): the lane signed off; the top signed off as well, after VDD straps were added on free M7 tracks over the lanes (`flow/grid_fill.tcl`);
-  flat timing of the eight lanes with the top on both levels' SPEF (116
-  rows met), the block's insertion from it, and the crossing report
+- Both levels laid out from synthesis on the present RTL (run pass-13,
+  the flow before commit e5278f1) and streamed to GDS; flat timing of the
+  eight lanes with the top on both levels' SPEF (116 rows met), the
+  block's insertion from it, and the crossing report
   (`doc/crossing_report.rst`, 50 rows met); the lane views against flat
   timing (`make check-lane-views`, pass at SS and FF on the final top);
-  the scan shift simulation of both levels on their
-  final layouts.
+  the scan shift simulation of both levels on their final layouts.
 - The hand-off views of both levels (`make views VIEWS_RUN=pass-13`),
   written from the routed databases of pass-13 and each read back by the
   tool that consumes it: KLayout for the GDS, OpenROAD for the LEF, the
@@ -116,26 +106,32 @@ What is built and checked:
   `tests/cases/grid_unjoined_bank.tcl`).
 
 What is open is listed in `signoff/pending` and in `runs/pass-13.rst`
-(sections 5 and 6). In short:
+(sections 5 and 6) and `runs/pass-14.rst`. On pass-13's layout:
 
-- Insertion delay (flat, SS): lanes 4 to 7 miss 595 ps by at most 1.7 ps
-  at their latest `clk_core` sinks, and 3 of the top's sinks exceed it, to
-  613.2 ps at the journal memories. The trunk to the lanes' pins rose to
-  289.9 to 293.8 ps and the repaired lane's own tree to 302 to 303 ps.
-- The top's `clk_core` tree: spread 86.4 ps against 80 on placement
-  parasitics (`check_clock_tree`); the lane's divided roots at 172.1 and
-  205.4 ps against 120.
-- The lane's utilization, 63.6% against 58%, in the outline frozen with
-  the RTL.
-- The whole block's placed cells, 20.6% over the plan's 193,000.
+- Insertion delay (flat, SS): lanes 4 to 7 miss 595 ps at 166 of their
+  `clk_core` sinks, by at most 1.7 ps; 3 of the top's sinks exceed it, to
+  613.2 ps at the journal memories, past the listed 612.6 ps. `make
+  insertion` fails.
+- The top's `clk_core` tree spreads 86.4 ps on placement parasitics,
+  against 80 and past the listed 84.0 ps: `make check-clock-tree-top`
+  fails. The lane's divided roots stand at 172.1 and 205.4 ps against
+  120 (listed).
+- The lane's utilization is 63.6% in the outline frozen with the RTL:
+  `make check-utilization-lane` fails.
+- The top's ECO was resumed by hand at its delay-cell step, and the top's
+  passing sign-off run was a run of its own: no single `make signoff` run
+  made this layout.
+- The whole block's placed cells are 20.6% over the plan's 193,000.
 - Three lane mutants survive with no test (`runs/mutants-13.rst`), and
   seven survive the top's sign-off run (two of the draw `all`, five of
-  `control`), which were not studied in this pass.
-- The top's ECO was resumed by hand at its delay-cell step in pass-13; a
-  run of the whole stage through `make` with the committed scripts was
-  not made.
+  `control`), which were not studied.
 - The locked planned sizes are twice the specification's estimates
   (`locked_cells_estimate`).
+
+Run pass-14 (commit e5278f1) changes the flow for the first four: the
+lane's synthesis, clock trees and hold repair for area and insertion, the
+clock balance's last step, and stronger clock buffers for memories that
+come later than their tree's registers (`runs/pass-14.rst`, section 2).
 
 ## Tools
 
