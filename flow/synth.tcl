@@ -95,10 +95,25 @@ if {[info exists flop_phase_inversion] && $flop_phase_inversion} {
   puts $channel "  $phase_flop_master _TECHMAP_REPLACE_ (.CLK(C), .D(~D), .QN(Q));"
   puts $channel "endmodule"
   close $channel
-  tee -o $build_dir/reports/synth/phase_inverted.txt select -count {*}$selection
+  # Such a register is named NAME_n_reg for its NAME_reg, so that the
+  # name says which value the flop holds
+  set inverted [split [string trim [tee -q -s result.string select -list {*}$selection]] "\n"]
   techmap -map $map_file {*}$selection
   simplemap
   opt_clean
+  foreach path $inverted {
+    set module [lindex [split $path /] 0]
+    set cell [join [lrange [split $path /] 1 end] /]
+    if {![regsub {_reg$} $cell {_n_reg} renamed]} {
+      error "flop_phase_inversion: $path does not end in _reg"
+    }
+    yosys cd $module
+    yosys rename $cell $renamed
+    yosys cd ..
+  }
+  set channel [open $build_dir/reports/synth/phase_inverted.txt w]
+  puts $channel "[llength $inverted] flops store the complement of their register"
+  close $channel
 }
 dfflibmap -liberty $flop_liberty {*}$dont_use_args
 opt

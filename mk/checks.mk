@@ -190,7 +190,7 @@ check-threshold-test:
 # which the check can't judge
 check-clock-tree-test:
 	$(call make_case,snap_lane,clock_tree_late_sink,$(LANE_TREE))
-	$(call expect_failure,snap_lane,check_clock_tree,$(TEST_OUT)/clock_tree_late_sink.odb,^FAIL clk_qtr tree spread .* to u_capture\.wd_stall_reg/CLK)
+	$(call expect_failure,snap_lane,check_clock_tree,$(TEST_OUT)/clock_tree_late_sink.odb,^FAIL clk_qtr tree spread .* to u_capture\.wd_stall_n_reg/CLK)
 	$(call expect_failure,snap_lane,check_clock_tree,$(LANE_PLACED),no built clock tree)
 
 XSTATE_BAD_DIVIDER := $(TEST_OUT)/xstate/clock_divider.sv

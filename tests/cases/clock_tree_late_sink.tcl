@@ -7,11 +7,12 @@ read_physical_views
 read_db $::env(DATABASE)
 
 # Eight buffers in front of the stall register's clock pin make it the
-# latest clk_qtr sink by far more than the skew target
+# latest clk_qtr sink by far more than the skew target. Its flop stores the
+# register's complement, hence the name _n_reg.
 set block [ord::get_db_block]
-set sink  [$block findInst u_capture.wd_stall_reg]
+set sink  [$block findInst u_capture.wd_stall_n_reg]
 if {$sink eq "NULL"} {
-  utl::error CHK 21 "no instance u_capture.wd_stall_reg"
+  utl::error CHK 21 "no instance u_capture.wd_stall_n_reg"
 }
 set clock_pin [$sink findITerm CLK]
 set net       [$clock_pin getNet]
