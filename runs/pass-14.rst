@@ -14,11 +14,15 @@ the top's insertion and core tree spread past their best listed figures
 an ECO resumed by hand at the delay-cell step, and its passing top
 sign-off was a run of its own after the supply-strap stage was added.
 
-Pass-14 changes only the flow (commit ``e5278f1``) and lays both levels
-out again in one ``make signoff SIGNOFF_JOBS=8`` run, in a fresh clone of
-that commit with an empty build folder, at the Makefile's thread counts
-(lane 8, top 8 to global route and 12 from routing on). The run started
-at 23:51 UTC on 2026-12-29.
+Pass-14 changes only the flow (commits ``e5278f1`` and ``fb852ea``) and
+lays both levels out again in one ``make signoff SIGNOFF_JOBS=8`` run, in
+a fresh clone with an empty build folder, at the Makefile's thread counts
+(lane 8, top 8 to global route and 12 from routing on).
+
+* Run 1, a clone of ``e5278f1``, started at 23:51 UTC on 2026-12-29. The
+  lane's sign-off FAILED in ``rtl`` (section 3), which stopped the run
+  while the top was in its clock-tree stage.
+* Run 2, a clone of ``fb852ea``, started at 01:12 UTC on 2026-12-30.
 
 2 Changes and the trials that decided them
 ==========================================
@@ -190,8 +194,35 @@ while one fits below the target, then at most one buffer of the master
 that lands nearest the target without passing it by more than 1 ps
 (``clock_fine_buffers``).
 
-3 The run
-=========
+3 Run 1: the lane
+================
+
+The lane went from synthesis to its views in 52 minutes: 15,663
+synthesized cells, global route at 3,082.4 um2 of cells (59.8%), setup
++5.6 ps and 191 overflows, detailed route clean, and an ECO of 26 delay
+cells with setup +7.5 ps and hold +3.1 ps after it. Its sign-off (``signoff
+run signoff/snap_lane.toml -j 4 --record``) passed 25 checks and FAILED
+``rtl``::
+
+    fail outputs: 403 of 403 outputs differ from the RTL
+    fail registers: 3542 of 3555 registers' next states differ from the RTL
+
+The check pairs the final netlist's registers with the RTL's by name and
+compares them from equal start states. The flops that store the
+complement of their register still bore the register's name, so every
+pair started from opposite values. Renamed ``NAME_n_reg`` in a copy of the
+routed database, the same layout passed ``signoff run --only rtl``: 403 of
+403 outputs and 3,500 of 3,600 registers proved, the CRC's other 100 on 64
+random runs of 20,000 cycles, as in pass-13. Synthesis now gives these
+flops that name (``fb852ea``).
+
+The lane's other figures in run 1: ``check_utilization`` 59.9% (3,088.8
+um2 of cells, 18,703 instances; passes, at most 60.0%), power 7.95 mW
+(pass-13: 11.33 mW), mutants passed (90.0% of the draw ``all`` by the
+design's own bench).
+
+4 Run 2
+=======
 
 In progress at the time of this record. Its results, the own checks and
 the run table follow when it ends.

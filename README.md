@@ -19,7 +19,7 @@ passed the sign-off command at both levels, but misses targets of the
 specification that stand in `signoff/pending` and fail the project's own
 checks: the insertion delay of lanes 4 to 7, the lane's utilization and
 the top's core tree spread (see Status). The flow was changed for these
-in commit e5278f1, and run pass-14 lays both levels out again with it in
+in commits e5278f1 and fb852ea, and run pass-14 lays both levels out again with them in
 one `make signoff` run; its figures are not in this README yet
 (`runs/pass-14.rst`).
 
@@ -128,7 +128,7 @@ What is open is listed in `signoff/pending` and in `runs/pass-13.rst`
 - The locked planned sizes are twice the specification's estimates
   (`locked_cells_estimate`).
 
-Run pass-14 (commit e5278f1) changes the flow for the first four: the
+Run pass-14 (commits e5278f1 and fb852ea) changes the flow for the first four: the
 lane's synthesis, clock trees and hold repair for area and insertion, the
 clock balance's last step, and stronger clock buffers for memories that
 come later than their tree's registers (`runs/pass-14.rst`, section 2).
