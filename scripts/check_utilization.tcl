@@ -9,14 +9,23 @@ source scripts/check_common.tcl
 # repair, rounded up to whole rows and sites (0.2 points). Two points cover
 # the rounding and the spread of the growth; beyond them the outline no
 # longer fits its netlist and is set again. A database from before the
-# clock tree is held to 58% divided by the growth. The top has no planned
-# figure and is reported only.
+# clock tree is held to 58% divided by the growth from global placement to
+# routing. The top has no planned figure and is reported only.
+#
+# The growth is measured: routed cell area over the cell area at global
+# placement (synthesized cells, scan flops, port buffers and lockup
+# latches), the database that CI holds to this target. Pass-14's lane:
+# 3,080.1 / 2,855.0 um2 (its 6_final.odb, and CI's 4_1_ci_global.odb of
+# the same netlist). The floorplan's growth (implementation_growth, from
+# pass-1) counts from before the port buffers.
 set lane_target_pct    58.0
 set lane_tolerance_pct 2.0
+set lane_placed_growth 1.0789
 if {$level eq "snap_lane" && ![regexp {^[56]_} [file tail $database]]} {
-  set lane_target_pct [expr {$lane_target_pct / $implementation_growth}]
+  set growth $lane_placed_growth
+  set lane_target_pct [expr {$lane_target_pct / $growth}]
   puts [format "before the clock tree: target 58%% / %.4f growth = %.1f%%" \
-    $implementation_growth $lane_target_pct]
+    $growth $lane_target_pct]
 }
 
 open_database
