@@ -224,5 +224,58 @@ design's own bench).
 4 Run 2
 =======
 
-In progress at the time of this record. Its results, the own checks and
-the run table follow when it ends.
+4.1 Lane
+--------
+
+Synthesis gave 15,616 cells (3,591 flops storing their complement, named
+``NAME_n_reg``). Global route: 3,076.5 um2 of cells (59.7%), setup +0.9
+ps. Detailed route clean; the ECO left no hold path under 3.0 ps, setup
++0.9 ps and hold +3.2 ps in the flow's extraction.
+
+The lane's sign-off (``signoff run signoff/snap_lane.toml -j 4 --record``,
+run by ``make signoff``) ended **SIGNOFF PASS**, 27 checks, lock compared:
+setup +0.9 ps, hold +2.8 ps, power 7.92 mW (pass-13: 11.33 mW), 3,080.1
+um2 of cells, 18,669 instances.
+
+``make checks-lane DATABASE=build/snap_lane/6_final.odb`` (the run's
+layout, run beside it into a folder of its own) passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - pass-13
+     - pass-14
+   * - Utilization (``check_utilization``, 58% within 2 points)
+     - 63.6%, failed
+     - 59.8%, passed
+   * - clk_core sinks from the lane's pin (budget 330 ps)
+     - to 305.5 ps
+     - 273.9 to 288.1 ps
+   * - clk_half tree, mean and latest
+     - 290.1, 294.6 ps (final report)
+     - 276.9, 287.0 ps (final report)
+   * - clk_half root (budget 120 ps, listed)
+     - 172.1 ps
+     - 170.8 ps
+   * - clk_qtr root (budget 120 ps, listed)
+     - 205.4 ps
+     - 194.2 ps
+
+4.2 Top, to the clock tree
+--------------------------
+
+The lane's mean ``clk_core`` insertion fell from 298.1 to 275.3 ps, so the
+top's trees were balanced to 509.1 ps at the lanes' sinks (pass-13: 531.9
+ps), with two delay buffers on the core tree (pass-13: three). The memory
+clock buffers of the journal memories 2 and 3 were sized to BUFx12 SLVT
+(500.6 and 501.2 ps against the latest register's 498.6 ps; 519.4 and
+520.4 ps with BUFx4). ``make check-clock-tree-top`` on the run's
+``5_cts.odb`` (placement parasitics) passed: the core tree spreads 62.0 ps,
+from 485.5 to 547.5 ps (pass-13's final top: 86.4 ps; the target is 80),
+and the latest ``clk_core`` sink is at 547.5 ps (pass-13 at the same
+stage: 592.8 ps).
+
+The rest of the run (the top's routing, ECO, straps, sign-off and the own
+checks) follows in this record when it ends.

@@ -3,19 +3,19 @@ snap_lane,bench_journal_cycles_per_8_segments,18
 snap_lane,bench_stall_percent,12.21
 snap_lane,bench_workload_end_ns,34824.5
 snap_lane,bench_workload_start_ns,4079.9
-snap_lane,cell_area_um2,3277.53
+snap_lane,cell_area_um2,3080.1
 snap_lane,core_area_um2,5152.57
 snap_lane,die_area_um2,5487.33
 snap_lane,excepted_endpoints,28
 snap_lane,exceptions,15
-snap_lane,hold_slack_ns,0.002707
+snap_lane,hold_slack_ns,0.002815
 snap_lane,max_delays_ns,10.8333
 snap_lane,period_ns,0.8333
-snap_lane,power_mw,11.333
-snap_lane,setup_slack_ns,0.000907
-snap_lane,synth_cells,18266
+snap_lane,power_mw,7.91577
+snap_lane,setup_slack_ns,0.000882
+snap_lane,synth_cells,15616
 snap_lane,timed_endpoints,15242
-snap_lane,wire_length_um,148675
+snap_lane,wire_length_um,144517
 snap_top,bench_journal_cycles_per_8_segments,18
 snap_top,bench_stall_percent,12.21
 snap_top,bench_workload_end_ns,34824.5

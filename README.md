@@ -20,8 +20,9 @@ specification that stand in `signoff/pending` and fail the project's own
 checks: the insertion delay of lanes 4 to 7, the lane's utilization and
 the top's core tree spread (see Status). The flow was changed for these
 in commits e5278f1 and fb852ea, and run pass-14 lays both levels out again with them in
-one `make signoff` run; its figures are not in this README yet
-(`runs/pass-14.rst`).
+one `make signoff` run. In that run so far the lane has passed the
+sign-off command (27 checks) at 59.8% utilization; the top's layout is in
+progress, and its figures are not in this README yet (`runs/pass-14.rst`).
 
 The RTL was frozen for layout at commit c6ea8c0 and changed after that in
 6dda098, 419b83a, and in 2f43e19, 0359221, 83f2a43 and 2e583d1 (with a
