@@ -279,3 +279,16 @@ stage: 592.8 ps).
 
 The rest of the run (the top's routing, ECO, straps, sign-off and the own
 checks) follows in this record when it ends.
+
+5 Continuous integration
+========================
+
+``.ci/run`` in a fresh clone of ``3e542cf`` with an empty HOME passed in
+20 minutes (02:42 to 03:02 UTC). Two earlier attempts failed and led to
+commits of their own:
+
+* ``a46c0f2``: ``check-utilization-lane`` on the lane at global placement,
+  55.4% against 58% / 1.0994 = 52.8% within 2 points, with no row left to
+  cover it (``6838ed3``, section 2 of its commit message);
+* ``6838ed3``: ``check-threshold-test``, whose case no longer made the lane
+  exceed the SLVT share, since it swapped only RVT cells (``3e542cf``).
