@@ -289,6 +289,7 @@ commits of their own:
 
 * ``a46c0f2``: ``check-utilization-lane`` on the lane at global placement,
   55.4% against 58% / 1.0994 = 52.8% within 2 points, with no row left to
-  cover it (``6838ed3``, section 2 of its commit message);
+  cover it (mended in ``6838ed3``);
 * ``6838ed3``: ``check-threshold-test``, whose case no longer made the lane
-  exceed the SLVT share, since it swapped only RVT cells (``3e542cf``).
+  exceed the SLVT share, since it swapped only RVT cells (mended in
+  ``3e542cf``).
