@@ -101,10 +101,17 @@ if {[info exists repair_on_placement] && $repair_on_placement} {
   global_route -resistance_aware -allow_congestion \
     -congestion_report_file [report_file grt congestion_final.rpt]
 } else {
+  # pass-14's top stopped in this incremental route with GRT-0183 (heap
+  # underflow in the maze router) after 2,184 repair buffers; the level is
+  # then routed again in full, as after the slew buffers below
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -resistance_aware -allow_congestion \
-    -congestion_report_file [report_file grt congestion_final.rpt]
+  if {[catch {global_route -end_incremental -resistance_aware -allow_congestion \
+        -congestion_report_file [report_file grt congestion_final.rpt]} error]} {
+    utl::warn FLW 142 "incremental route after the repair stopped ($error), routed again in full"
+    global_route -resistance_aware -allow_congestion \
+      -congestion_report_file [report_file grt congestion_final.rpt]
+  }
 }
 
 # ============================================================================
