@@ -22,7 +22,9 @@ a fresh clone with an empty build folder, at the Makefile's thread counts
 * Run 1, a clone of ``e5278f1``, started at 23:51 UTC on 2026-12-29. The
   lane's sign-off FAILED in ``rtl`` (section 3), which stopped the run
   while the top was in its clock-tree stage.
-* Run 2, a clone of ``fb852ea``, started at 01:12 UTC on 2026-12-30.
+* Run 2, a clone of ``fb852ea``, started at 01:12 UTC on 2026-12-30. It
+  stopped in the top's global route (section 4.3) and was resumed at
+  ``f9fc3f3`` on the same build folder at 03:49 UTC.
 
 2 Changes and the trials that decided them
 ==========================================
@@ -276,6 +278,26 @@ clock buffers of the journal memories 2 and 3 were sized to BUFx12 SLVT
 from 485.5 to 547.5 ps (pass-13's final top: 86.4 ps; the target is 80),
 and the latest ``clk_core`` sink is at 547.5 ps (pass-13 at the same
 stage: 592.8 ps).
+
+4.3 Top, global route
+---------------------
+
+The first global route had no overflow; setup read -197.2 ps before the
+repair, which put 2,184 buffers in 789 nets and repaired 1,788 endpoints.
+The incremental route after it stopped the run at 03:37 UTC::
+
+    [ERROR GRT-0183] Net net6198: heap underflow during 3D maze routing.
+    Error: grt.tcl, 108 GRT-0183
+
+The stage already routes in full when the incremental route after its
+slew buffers stops; commit ``f9fc3f3`` does the same after the repair. The
+run's clone was brought to ``f9fc3f3`` and ``make signoff SIGNOFF_JOBS=8``
+started again on the same build folder at 03:49 UTC. The lane's grt stage
+ran again (its script changed) and wrote the same database, so the lane's
+later stages and views were kept by their stamps; the lane's sign-off ran
+again beside the top's grt stage, as ``make signoff`` has it. A clean run
+of ``f9fc3f3`` would build the same databases, since every stage repeats
+exactly at its pinned thread count.
 
 The rest of the run (the top's routing, ECO, straps, sign-off and the own
 checks) follows in this record when it ends.
