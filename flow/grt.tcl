@@ -14,6 +14,24 @@ if {[info exists hold_delay_cells]} {
 set_dont_touch [get_nets -of_objects [get_pins $clock_source_pins]]
 set_routing_rules
 
+# The tree builder gives its root nets a non-default rule of double
+# spacing. On pass-14's top (run 3) the router gave the rule up on the
+# three core-clock spine nets, one net after each round of 50 overflow
+# iterations (76 minutes for the first route, no overflow left), and the
+# full route after the repair then stopped on GRT-0183 (heap underflow in
+# the maze router, net6198), as in run 2. A level that sets clock_ndr_off
+# routes every net without the rule from the first route on.
+if {[info exists clock_ndr_off] && $clock_ndr_off} {
+  set cleared {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      lappend cleared [$net getName]
+    }
+  }
+  utl::info FLW 143 "non-default rule taken off [llength $cleared] nets: [lrange $cleared 0 9]"
+}
+
 # ============================================================================
 # Global routing
 # ============================================================================
@@ -101,9 +119,10 @@ if {[info exists repair_on_placement] && $repair_on_placement} {
   global_route -resistance_aware -allow_congestion \
     -congestion_report_file [report_file grt congestion_final.rpt]
 } else {
-  # pass-14's top stopped in this incremental route with GRT-0183 (heap
-  # underflow in the maze router) after 2,184 repair buffers; the level is
-  # then routed again in full, as after the slew buffers below
+  # Should this incremental route stop, as the maze router did with
+  # GRT-0183 (heap underflow) in the top's full route after its repair on
+  # pass-14, the level is routed again in full, as after the slew buffers
+  # below
   global_route -start_incremental
   detailed_placement
   if {[catch {global_route -end_incremental -resistance_aware -allow_congestion \

@@ -149,6 +149,12 @@ set max_routing_layer  M7
 set routing_adjustment 0.15
 set repair_on_placement 1
 
+# The clock nets route without the tree builder's non-default rule: with
+# it, the router gave the rule up on the three core-clock spine nets after
+# a round of 50 overflow iterations each, and then stopped on GRT-0183 in
+# the route after the repair (pass-14, runs 2 and 3)
+set clock_ndr_off 1
+
 # Repair on placement estimates left 1,390 pins over the 320 ps slew limit
 # on pass-4's global route, median 359 ps, from nets that detour in the band
 # above the lanes: slew and capacitance are repaired with 30% to spare
