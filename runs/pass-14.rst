@@ -24,7 +24,12 @@ a fresh clone with an empty build folder, at the Makefile's thread counts
   while the top was in its clock-tree stage.
 * Run 2, a clone of ``fb852ea``, started at 01:12 UTC on 2026-12-30. It
   stopped in the top's global route (section 4.3) and was resumed at
-  ``f9fc3f3`` on the same build folder at 03:49 UTC.
+  ``f9fc3f3`` on the same build folder at 03:49 UTC. The session ended
+  with the resumed run still in the top's global route, and its build
+  folder was not kept.
+* Run 3, a clone of ``c907deb`` with an empty build folder, started at
+  08:47 UTC on 2026-12-30. It stopped in the top's global route with the
+  same error as run 2 (section 5).
 
 2 Changes and the trials that decided them
 ==========================================
@@ -289,20 +294,73 @@ The incremental route after it stopped the run at 03:37 UTC::
     [ERROR GRT-0183] Net net6198: heap underflow during 3D maze routing.
     Error: grt.tcl, 108 GRT-0183
 
-The stage already routes in full when the incremental route after its
-slew buffers stops; commit ``f9fc3f3`` does the same after the repair. The
-run's clone was brought to ``f9fc3f3`` and ``make signoff SIGNOFF_JOBS=8``
-started again on the same build folder at 03:49 UTC. The lane's grt stage
-ran again (its script changed) and wrote the same database, so the lane's
-later stages and views were kept by their stamps; the lane's sign-off ran
-again beside the top's grt stage, as ``make signoff`` has it. A clean run
-of ``f9fc3f3`` would build the same databases, since every stage repeats
-exactly at its pinned thread count.
+Commit ``f9fc3f3`` made the incremental route after the repair fall back
+to a full route, and the run's clone was brought to it and ``make signoff
+SIGNOFF_JOBS=8`` started again on the same build folder at 03:49 UTC. That
+mend was misplaced: the top sets ``repair_on_placement``, so the route
+after its repair is already a full route, and the error came from that
+route (run 3, section 5). The resumed run was still in the top's global
+route when the session ended; its build folder did not survive, and its
+end was not seen.
 
-The rest of the run (the top's routing, ECO, straps, sign-off and the own
-checks) follows in this record when it ends.
+5 Run 3
+=======
 
-5 Continuous integration
+5.1 Lane
+--------
+
+A clean clone of ``c907deb``, ``make signoff SIGNOFF_JOBS=8`` from 08:47
+UTC. The lane's views were written at 09:56 UTC, and its sign-off gave
+**SIGNOFF PASS**, 27 checks, with the same 17 figures as run 2 (15,616
+synthesized cells, 3,080.1 um2 of cells, setup +0.9 ps, hold +2.8 ps,
+7.92 mW): the lane repeats exactly.
+
+5.2 Top
+-------
+
+The top's floorplan ran at 09:59 UTC, placement ended at 10:36 and the
+clock-tree stages at 10:51. Its global route:
+
+* the first route took 76 minutes (``GRT-0303``, 01:15:46): three rounds
+  of 50 overflow iterations, each ending with the router giving up the
+  tree builder's double-spacing rule on one core-clock spine net
+  (``clknet_0_core_clock``, ``clknet_1_0_0_core_clock``, ``core_clock``),
+  then no overflow, 969,343 um of wire;
+* setup -197.2 ps at SS before the repair (219 endpoints), as in run 2;
+  the repair on placement estimates put 2,184 buffers in 789 nets and
+  ended at +0.1 ps;
+* the full route after the repair stopped the run at about 12:50 UTC::
+
+      [ERROR GRT-0183] Net net6198: heap underflow during 3D maze routing.
+
+The same net as in run 2: the stop repeats.
+
+5.3 Mend and its trial
+----------------------
+
+Commit ``54a7183`` takes the tree builder's non-default rule off every
+net before the top's first route (``clock_ndr_off`` in
+``flow/snap_top.config.tcl``). The grt stage of that commit was run by
+hand on run 3's ``5_1_cts_fast.odb`` (8 threads, outside ``make``). The
+rule came off 6 nets (the core and half clocks' roots and spines); the
+first route took 17 minutes 22 seconds, one round of 18 overflow
+iterations, no overflow, 920,723 um of wire, and setup read -197.0 ps at
+SS before the repair (156 endpoints). Whether the route after the repair
+now passes was not known when this record was written.
+
+5.4 What a run takes
+--------------------
+
+Run 3 reached the top's global route 2 hours 4 minutes after it started
+(lane to views 69 minutes, the top to its clock tree 55 minutes more).
+From pass-10 to pass-13 the top's detailed route took 40 to 63 minutes,
+its ECO one to three hours, its sign-off 48 to 57 minutes (drc about 54
+of them), and the flat timing of the own checks about 80 minutes at 4
+threads (pass-11). One ``make signoff`` run is therefore about 7 to 9
+hours, and a session is 8: a run started at a session's beginning may
+not end within it.
+
+6 Continuous integration
 ========================
 
 ``.ci/run`` in a fresh clone of ``3e542cf`` with an empty HOME passed in

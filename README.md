@@ -14,15 +14,20 @@ register port, with 21 SRAM macros.
 
 ![snap_lane after routing, pass-13](doc/images/snap_lane_route.png)
 
-**The design is not signed off.** The last complete layout (run pass-13)
-passed the sign-off command at both levels, but misses targets of the
-specification that stand in `signoff/pending` and fail the project's own
-checks: the insertion delay of lanes 4 to 7, the lane's utilization and
-the top's core tree spread (see Status). The flow was changed for these
-in commits e5278f1 and fb852ea, and run pass-14 lays both levels out again with them in
-one `make signoff` run. In that run so far the lane has passed the
-sign-off command (27 checks) at 59.8% utilization; the top's layout is in
-progress, and its figures are not in this README yet (`runs/pass-14.rst`).
+**The design is not signed off.** The last complete layout (run pass-13,
+its ECO scripts of commit 70f5ce5, its hand-off views written at commit
+e2f6315) passed the sign-off command at both levels, but misses targets of
+the specification that stand in `signoff/pending` and fail the project's
+own checks: the insertion delay of lanes 4 to 7, the lane's utilization
+and the top's core tree spread (see Status). The flow was changed for
+these in commits e5278f1 and fb852ea. Run pass-14 lays both levels out
+again with them and has not finished: its lane passed the sign-off
+command (27 checks, 59.8% utilization, the same figures in two runs), and
+both of its runs that reached the top's global route stopped there with
+GRT-0183 in the maze router. Commit 54a7183 routes the top's clock nets
+without the tree's non-default rule; no `make signoff` run of it has been
+made. The figures in the table below are pass-13's; pass-14's are those of
+an unfinished run (`runs/pass-14.rst`).
 
 The RTL was frozen for layout at commit c6ea8c0 and changed after that in
 6dda098, 419b83a, and in 2f43e19, 0359221, 83f2a43 and 2e583d1 (with a
