@@ -345,8 +345,14 @@ hand on run 3's ``5_1_cts_fast.odb`` (8 threads, outside ``make``). The
 rule came off 6 nets (the core and half clocks' roots and spines); the
 first route took 17 minutes 22 seconds, one round of 18 overflow
 iterations, no overflow, 920,723 um of wire, and setup read -197.0 ps at
-SS before the repair (156 endpoints). Whether the route after the repair
-now passes was not known when this record was written.
+SS before the repair (156 endpoints). The full route after the repair
+passed this time, without GRT-0183; two slew rounds (566, then 5 nets
+over 272 ps) followed, and the stage wrote ``5_2_grt.odb`` at about 14:46
+UTC with setup at -33.0 ps at SS on global-route estimates (561
+endpoints; pass-13: -33.5 ps), 60,264 placed cells, 6.3% SLVT, and
+``clk_core`` sinks at 518.5 ps mean and 556.4 ps latest. This was one
+stage run by hand on a build folder of ``c907deb``, not a ``make signoff``
+run.
 
 5.4 What a run takes
 --------------------
