@@ -347,7 +347,7 @@ first route took 17 minutes 22 seconds, one round of 18 overflow
 iterations, no overflow, 920,723 um of wire, and setup read -197.0 ps at
 SS before the repair (156 endpoints). The full route after the repair
 passed this time, without GRT-0183; two slew rounds (566, then 5 nets
-over 272 ps) followed, and the stage wrote ``5_2_grt.odb`` at about 14:46
+over 272 ps) followed, and the stage wrote ``5_2_grt.odb`` at 14:35
 UTC with setup at -33.0 ps at SS on global-route estimates (561
 endpoints; pass-13: -33.5 ps), 60,264 placed cells, 6.3% SLVT, and
 ``clk_core`` sinks at 518.5 ps mean and 556.4 ps latest. This was one
