@@ -62,7 +62,7 @@ top = "snap_lane_tb"
 files = ["model/snap_model_pkg.sv", "tb/snap_lane_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=drain", "+test=gather", "+test=abort", "+test=reset_half", "+test=reset_other", "+test=quiet_time",
-            "+test=gather_rate", "+test=same_word"]
+            "+test=gather_rate", "+test=same_word", "+test=return_merge"]
 
 # Scan is stitched after placement; the RTL ties scan_out low and leaves
 # scan_in and scan_en unread

@@ -66,6 +66,11 @@ module snap_lane_tb;
   // Same-word set masks: steps of each kind
   localparam int     SAME_WORD_STEPS = 16;
 
+  // Returns held back on bm_set: aborts, and the longest wait for the
+  // returns to be taken while bm_set is held
+  localparam int     HELD_RETURNS    = 16;
+  localparam int     HELD_WAIT       = 400;
+
   // ==========================================================================
   // Ports of the lane
   // ==========================================================================
@@ -1714,6 +1719,98 @@ module snap_lane_tb;
     end
   endtask
 
+  // Returns of one word taken while bm_set is held back. The set
+  // coalescer merges equal indices in its pending buffer (architecture,
+  // lane units), and nothing leaves that buffer while bm_set_ready is low,
+  // so every returned segment of the word joins one entry: once bm_set is
+  // released the word leaves as one mask with all its bits. A mask for
+  // another word, written first, holds the lane's output register, so that
+  // the first return cannot leave ahead of the others. No segment is
+  // granted before the abort, so the word's segments are still owned then;
+  // after it the segment offered on sg is granted and journaled, as a
+  // valid once offered stays until it is taken, and the rest return. The
+  // bench's return checks see that each owned segment comes back or is
+  // journaled; this run counts the masks.
+  task automatic test_return_merge();
+    int misses;
+    misses = 0;
+    write_percent = 0;
+    flop_percent = 0;
+    set_ready_percent = 100;
+    latency_min = 2;
+    latency_max = SR_MAX_LATENCY;
+    sr_ready_percent = 100;
+    power_up();
+    for (int trial = 0; trial < HELD_RETURNS; trial++) begin
+      int                   word;
+      int                   other;
+      int                   count;
+      int                   waited;
+      word = random_range(1, 240);
+      other = (word + random_range(1, 12)) % 254;
+      grant_percent = 0;
+      dirty_words(word, 1, 24 + trial);
+      start_and_fill(READ_DEPTH);
+      wait_cycles((trial % 2 == 0) ? 2 : 2 * SR_MAX_LATENCY + 4);
+
+      // The other word's mask waits in the output register
+      set_log_index.delete();
+      set_log_mask.delete();
+      set_log_on = 1'b1;
+      set_hold = 1'b1;
+      once_valid = 2'b01;
+      once_addr0 = {8'(other), 6'(random_range(0, WORD_BITS - 1)), 3'(0)};
+      once_addr1 = '0;
+      report_once = 1'b1;
+      waited = 0;
+      while (!bm_set_valid && waited < 64) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      if (!bm_set_valid) begin
+        fail($sformatf("held return %0d: the write to word %0d did not reach bm_set", trial, other));
+      end
+
+      align_to_qtr(trial % 4);
+      abort_round((trial / 4) % 2 == 1);
+      grant_percent = 100;
+
+      // The returns are taken while bm_set is held
+      waited = 0;
+      while (idle_run < 8 && waited < HELD_WAIT) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      if (idle_run < 8) begin
+        fail($sformatf("held return %0d: the lane still owned %0d segments of word %0d after %0d cycles with bm_set held",
+                       trial, st_owned_count, word, HELD_WAIT));
+      end
+      set_hold = 1'b0;
+      wait_return();
+      wait_cycles(16);
+      set_log_on = 1'b0;
+
+      count = 0;
+      foreach (set_log_index[i]) begin
+        if (set_log_index[i] == WORD_INDEX_BITS'(word)) begin
+          count++;
+        end
+      end
+      if (count != 1 || set_log_index.size() != 2) begin
+        misses++;
+        note($sformatf("held return %0d: %0d bm_set transfers, %0d of them for word %0d; expected one for word %0d and one for word %0d",
+                       trial, set_log_index.size(), count, word, word, other));
+      end
+
+      // The returned segments and the write are copied before the next trial
+      grant_percent = 60;
+      run_round(1'b1, $sformatf("closing after held return %0d", trial));
+    end
+    if (misses > 0) begin
+      fail($sformatf("returns held on bm_set: %0d misses in %0d aborts", misses, HELD_RETURNS));
+    end
+  endtask
+
   // ==========================================================================
   // Run selection
   // ==========================================================================
@@ -1868,6 +1965,7 @@ module snap_lane_tb;
       "quiet_time":  test_quiet_time();
       "gather_rate": test_gather_rate();
       "same_word":   test_same_word();
+      "return_merge": test_return_merge();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     end_test();

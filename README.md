@@ -163,7 +163,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, whose files are read in place.
 | `make insertion`, `make check-lane-views` | the block's clock insertion from flat timing against 595 and 715 ps, with the trunk's and each level's share; the lane views against flat timing at every lane pin (south, reset and north), with 5% variation in both runs |
 | `make crossing-report CROSSING_RUN=pass-13 FLAT_LANE_SPEF=build/snap_lane/6_final.spef FLAT_TOP_SPEF=build/snap_top/6_final.spef` | `doc/crossing_report.rst` from the flat-timing summary (flat timing is run again when its parasitics differ from the summary's), with setup, hold and skew at every ratio crossing against 80 and 100 ps |
 | `make model` | the Murphi model checks |
-| `make lane-depths` | the lane bench's `test=gather_rate` at READ_BUFFER_DEPTH 1 and 4 (Verilator), in `make ci` |
+| `make lane-depths`, `make return-merge-test` | the lane bench's `test=gather_rate` and `test=return_merge` at READ_BUFFER_DEPTH 1 and 4 (Verilator); `test=return_merge` at depth 4 on a set coalescer whose forwarded candidates take a second entry (`tests/cases/coalescer_forward_target.sed`), which must fail; both in `make ci` |
 | `make pending-cover-test`, `make check-clock-tree-pending-test`, `make insertion-pending-test` | the pending rows' cover rule on an unlisted item, a worse figure and a miss without an item, each of which must fail; the last two on a built layout |
 | `make pictures` | `doc/images/*.png` from a DEF of each level's final database, or of `PICTURE_LANE_DB` and `PICTURE_TOP_DB` (`scripts/layout_picture.py`); the pictures of pass-13 came from `make pictures-lane PICTURE_RUN=pass-13` and `make pictures-top PICTURE_RUN=pass-13` on the final databases, with `PICTURE_LANE_IR` and `PICTURE_TOP_IR` at the sign-off runs' `ir/VDD.voltage.csv` |
 
