@@ -15,8 +15,10 @@
 # the report names, directly or by an instance or one of its pins, has its
 # wires destroyed and is routed again from its global route, as
 # eco_drc.tcl does for the route stage's last violations, up to
-# reroute_rounds times. Returns the number of violations left in the
-# report drc; the caller decides whether that stops the stage.
+# reroute_rounds times, or until a round leaves the same report as the
+# round before: the router repeats exactly, so such a round would repeat.
+# Returns the number of violations left in the report drc; the caller
+# decides whether that stops the stage.
 set reroute_rounds 3
 
 # The signal and clock nets that the report drc names, as database nets
@@ -82,6 +84,13 @@ proc violation_nets {drc} {
   return [dict values $nets]
 }
 
+proc file_text {name} {
+  set channel [open $name]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
 proc violation_count {drc} {
   set channel [open $drc]
   set left [regexp -all {violation type:} [read $channel]]
@@ -111,6 +120,10 @@ proc eco_detailed_route {drc log_name} {
       break
     }
     set left [eco_detailed_route_once $drc ${log_name}_reroute$round]
+    if {$left > 0 && [file_text $drc] eq [file_text [file rootname $drc]_$round.rpt]} {
+      utl::warn FLW 147 "reroute round $round left the same $left violations; no further round"
+      break
+    }
   }
   return $left
 }
