@@ -30,6 +30,10 @@ a fresh clone with an empty build folder, at the Makefile's thread counts
 * Run 3, a clone of ``c907deb`` with an empty build folder, started at
   08:47 UTC on 2026-12-30. It stopped in the top's global route with the
   same error as run 2 (section 5).
+* Run 4, a clone of ``69e428c`` with an empty build folder, started at
+  03:05 UTC on 2026-12-31 and was moved to ``317080f`` after the lane's
+  sign-off. It passed the top's global and detailed routes and stopped
+  in the top's ECO with 15 routing violations (section 6).
 
 2 Changes and the trials that decided them
 ==========================================
@@ -366,7 +370,139 @@ threads (pass-11). One ``make signoff`` run is therefore about 7 to 9
 hours, and a session is 8: a run started at a session's beginning may
 not end within it.
 
-6 Continuous integration
+6 Run 4
+=======
+
+6.1 Course of the run
+---------------------
+
+A clean clone of ``69e428c`` with an empty build folder, ``make signoff
+SIGNOFF_JOBS=8`` from 03:05 UTC on 2026-12-31. At 04:42, once the lane's
+sign-off had given its verdict, the clone was moved to ``317080f`` with
+``git pull --ff-only`` while the top was in its global route, so that the
+top's ECO would run with the rerouting of ``flow/eco_route.tcl``. The
+files between the two commits feed no stage before the ECO: the bench,
+the sign-off's bench list, ``mk/ci.mk``, documents, and
+``flow/eco_route.tcl``, which the lane's ECO stage also reads. That stage
+was run again at ``317080f`` by hand in a copy of the build folder
+(``make build/snap_lane/6_1_eco.odb``, 8 threads) and wrote a database
+with the same bytes (MD5 ``b2a420b8...``). The lane's sign-off of this run
+is therefore one of ``69e428c``, whose bench list lacks
+``test=return_merge``. This is not a run of one commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Stage
+     - Result
+   * - Lane, to its views
+     - Routed at 03:29, ECO to 03:44, views at 04:00 UTC.
+   * - Lane sign-off
+     - **SIGNOFF PASS**, 27 checks, at 04:42, with the same 17 figures as
+       runs 2 and 3 (15,616 cells, 3,080.1 um2, setup +0.9 ps, hold
+       +2.8 ps, 7.92 mW); ``runs/signoff.csv`` was rewritten unchanged.
+   * - Top floorplan to clock tree
+     - 04:01 to 04:38 UTC (placement ended 04:29).
+   * - Top global route
+     - The rule came off the same 6 nets as in the trial of section 5.3;
+       first route 7 minutes 47 seconds, no overflow, 920,723 um; the
+       repair put 2,184 buffers in 789 nets; the stage ended at 05:19
+       with setup -33.0 ps at SS on global-route estimates, as in the
+       trial.
+   * - Top detailed route
+     - 05:19 to 06:09 UTC, 0 violations after its last iteration,
+       775,960 um of wire.
+   * - Top ECO
+     - The router's last violations: none. Like-footprint swaps: two
+       rounds (200 failing endpoints, 529 cells; 9, 27 cells) and 11 SLVT
+       drivers, 567 cells, and no endpoint failing setup after them. The
+       cells step then found 30 pins over 304 ps of slew: the header
+       store's ``wd_in[62]`` and ``[63]`` at 1,175.5 ps, and 28 others
+       from 304.1 to 317.5 ps under the kit's limit of 320 ps. It took no
+       buffer out, sized no driver and put 4 BUFx12 SLVT repeaters on
+       the 458 um line to ``wd_in[62]`` and ``[63]``. Its detailed route
+       (64 iterations, 06:30 to 06:56) left 15 violations.
+   * - Rerouting, ``317080f``
+     - Round 1 destroyed the wires of the 10 nets that the report named
+       and routed them again; it left the same 15 violations, byte for
+       byte in the report. Round 2 was under way at 07:19 UTC when the
+       run was stopped by hand, since the router repeats exactly.
+
+6.2 The 15 violations
+---------------------
+
+Eleven shorts, three end-of-line keep-outs on M2 and one cut spacing on
+V3, each between a repeater's net (``net19158``, ``net19159`` or
+``net19160``) and a net that the ECO did not touch, all between x = 290
+and 378 um and y = 119 and 148 um. A session of its own ran the cells
+step on ``6_1_setup.odb`` up to its incremental global route and read
+the database:
+
+* The driver ``slew_grt_56619152`` (BUFx6f) stands at (133.5, 171.7) um
+  and the loads at the header store's pins at (508.8, 68.0) um. The four
+  repeaters stand on the straight line between them, at x = 447.2,
+  376.2, 290.1 and 212.2 um.
+* That line crosses the row of bitmap memories north of the lanes (y =
+  118.8 to 140.4 um). The repeater at (376.2, 131.0) stands in the
+  10 um channel between ``u_bitmap5.u_bank1`` and ``u_bitmap6.u_bank0``,
+  and the one at (290.1, 144.7) at the mouth of the channel between
+  ``u_bitmap4``'s two banks, where the merge logic and scanners are
+  placed.
+* The incremental global route (``-resistance_aware``) gave the repeaters'
+  nets guides on M2 to M4 only, each one routing cell wide: ``net19158``
+  on M3 up that channel (x = 377.3 to 377.9 um) and on M2 along the
+  banks' south edges, ``net19159`` on M4 over ``u_bitmap4`` and
+  ``u_bitmap5``. The shorts lie in those guides, against the nets of
+  the channel's own registers (``_02114_`` runs on the same M3 column,
+  from (377.6, 119.1) to (377.6, 136.3)).
+
+The rerouting of ``317080f`` (first attempt) does not reach this cause:
+it changes the nets' wires, not their guides or the repeaters' sites.
+
+6.3 Second attempt: repeater sites clear of the memories
+--------------------------------------------------------
+
+A trial by hand, not committed: the cells step of ``dba8a7f`` with each
+repeater's point of the line moved north or south, to the nearer point
+inside the core, until it was 10 um clear of every hardened block and
+memory, which closes the channels between bitmap banks and between the
+lane row and the bitmap row. It ran on run 4's ``6_1_setup.odb`` in a
+build folder of its own, 12 threads, from 07:33 UTC. The same rule,
+run alone on the line's points, moves the three points that fall in the
+memories' row or its channels to y = 150.4 um, just north of the
+clearance; the trial's own sites were not read back. Its first detailed
+route left 16 violations:
+
+* 11 between ``net19157``, the last repeater's net to the header store,
+  and its neighbours, on M3 at x = 465.0 um from y = 111.7 to 145.5 um:
+  the route now runs down the channel between ``u_bitmap7``'s banks,
+  with four shorts against VDD;
+* 5 between ``net19159`` and its neighbours on M2 and M3 along y =
+  150.4 um, the row where the repeaters now stand.
+
+The violations moved with the repeaters and kept their kind: the new
+nets still ran on M2 and M3 through full routing. The trial's first
+reroute round was still running when this record was written. This
+second attempt does not meet the step's limit (no violation) and was
+not committed.
+
+6.4 What follows
+----------------
+
+``flow/eco_route.tcl`` stops its rounds when a round leaves the same
+report as the round before (``dba8a7f``), instead of spending three
+rounds of about 20 minutes on a repeat. Both attempts show the same
+cause: the incremental global route of the ECO gives the new nets low
+metal only, through routing that the route stage filled. What the next
+attempt must find is why the upper layers (M5 to M7) are not used for
+these nets, whose wire, not their drivers, makes the slew. It has not
+been written or run. Until a third attempt, ``make signoff`` exits with
+2 in the top's ECO, and the items that need a finished pass-14 (the
+top's sign-off, ``make insertion``, ``check-clock-tree-top``,
+``check-utilization-lane`` on its databases) stay open.
+
+7 Continuous integration
 ========================
 
 ``.ci/run`` in a fresh clone of ``3e542cf`` with an empty HOME passed in
@@ -379,3 +515,8 @@ commits of their own:
 * ``6838ed3``: ``check-threshold-test``, whose case no longer made the lane
   exceed the SLVT share, since it swapped only RVT cells (mended in
   ``3e542cf``).
+
+``.ci/run`` in a fresh clone of ``317080f`` (the bench's
+``test=return_merge`` and ``make return-merge-test``, the ECO's rerouting)
+with ``env -i`` and an empty HOME passed (exit 0) in 29 minutes, 03:45 to
+04:14 UTC on 2026-12-31, beside run 4.

@@ -21,13 +21,18 @@ the specification that stand in `signoff/pending` and fail the project's
 own checks: the insertion delay of lanes 4 to 7, the lane's utilization
 and the top's core tree spread (see Status). The flow was changed for
 these in commits e5278f1 and fb852ea. Run pass-14 lays both levels out
-again with them and has not finished: its lane passed the sign-off
-command (27 checks, 59.8% utilization, the same figures in two runs), and
-both of its runs that reached the top's global route stopped there with
-GRT-0183 in the maze router. Commit 54a7183 routes the top's clock nets
-without the tree's non-default rule; no `make signoff` run of it has been
-made. The figures in the table below are pass-13's; pass-14's are those of
-an unfinished run (`runs/pass-14.rst`).
+again with them and has not finished. Its lane passed the sign-off
+command (27 checks, 59.8% utilization, the same figures in three runs).
+With the top's clock nets routed without the tree's non-default rule
+(commit 54a7183), run 4 passed the top's global and detailed routes and
+stopped in the top's ECO: the four repeaters that the ECO puts on the
+line to the header store's `wd_in[62]` and `wd_in[63]` leave 15 routing
+violations (FLW-0124), and neither routing the 10 nets that they name
+again nor moving the repeaters clear of the memories has removed them.
+**`make signoff` exits with 2 at that step**, so neither the top's sign-off nor the project's own checks
+have run on pass-14. The figures in the table below are pass-13's;
+pass-14's are those of an unfinished run (`runs/pass-14.rst`, section 6,
+with the cause).
 
 The RTL was frozen for layout at commit c6ea8c0 and changed after that in
 6dda098, 419b83a, and in 2f43e19, 0359221, 83f2a43 and 2e583d1 (with a
@@ -112,7 +117,21 @@ What is built and checked:
   `tests/cases/grid_unjoined_bank.tcl`).
 
 What is open is listed in `signoff/pending` and in `runs/pass-13.rst`
-(sections 5 and 6) and `runs/pass-14.rst`. On pass-13's layout:
+(sections 5 and 6) and `runs/pass-14.rst`. The flow as it stands:
+
+- `make signoff` stops in the top's ECO (`flow/eco_setup_cells.tcl`,
+  FLW-0124) with 15 routing violations between the slew repeaters'
+  nets and their neighbours, north of lanes 4 to 6. The repeaters stand
+  on the straight line from the driver to the loads, which crosses the
+  bitmap memories' row, so two of them landed in the channels between
+  bitmap banks, and the incremental global route laid their nets on M2
+  to M4 in guides one routing cell wide. Routing the named nets again
+  (first attempt, in the flow) left the same 15; repeaters moved 10 um
+  clear of the memories (second attempt, a trial by hand, not in the
+  flow) left 16, the new nets again on M2 and M3 through full routing
+  (`runs/pass-14.rst`, section 6).
+
+On pass-13's layout:
 
 - Insertion delay (flat, SS): lanes 4 to 7 miss 595 ps at 166 of their
   `clk_core` sinks, by at most 1.7 ps; 3 of the top's sinks exceed it, to
