@@ -482,9 +482,10 @@ route left 16 violations:
   150.4 um, the row where the repeaters now stand.
 
 The violations moved with the repeaters and kept their kind: the new
-nets still ran on M2 and M3 through full routing. The trial's first
-reroute round was still running when this record was written. This
-second attempt does not meet the step's limit (no violation) and was
+nets still ran on M2 and M3 through full routing. The trial's reroute
+round (with ``dba8a7f``'s ``flow/eco_route.tcl``) left the same 16, and
+FLW-0147 ended the rounds there; the step stopped with FLW-0124 at 08:40
+UTC. This second attempt does not meet the step's limit (no violation) and was
 not committed.
 
 6.4 What follows
@@ -520,3 +521,6 @@ commits of their own:
 ``test=return_merge`` and ``make return-merge-test``, the ECO's rerouting)
 with ``env -i`` and an empty HOME passed (exit 0) in 29 minutes, 03:45 to
 04:14 UTC on 2026-12-31, beside run 4.
+
+``.ci/run`` in a fresh clone of ``a454f10`` (with ``dba8a7f``), with
+``env -i`` and an empty HOME, passed (exit 0), 08:18 to 08:43 UTC.
