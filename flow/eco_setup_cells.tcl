@@ -1,12 +1,12 @@
 # ============================================================================
 # eco_setup_cells.tcl  Setup ECO at the slow corner: short repeaters taken
-#                      out, weak drivers sized up
+#                      out, weak drivers sized up, slew mended
 # ============================================================================
 
 # Run by eco.tcl in a session of its own after eco_setup.tcl, with the slow
 # corner loaded alone, on the swapped database. Repair at placement and
-# global route leaves two kinds of cell on paths that the threshold swaps
-# cannot mend, and both need new wiring:
+# global route leaves three kinds of fault that the threshold swaps cannot
+# mend, and each needs new wiring:
 # - buffers whose loads no longer need them: on pass-10's top the 48
 #   journal-port registers that missed setup by up to 16.2 ps after the
 #   swaps all ran from the input jn_ready through three BUFx6f in series
@@ -22,6 +22,8 @@
 #   route. A cell on a failing path whose output edge is slower than
 #   resize_slew takes the same function's cell of at least twice its drive,
 #   in its threshold flavour, round by round while paths fail.
+# - pins over the slew limit: their drivers are sized up, long wires get
+#   repeaters, and loads of a constant get a tie cell beside them.
 # The sized cells are legalized with every other cell locked, the changed
 # nets' wires are destroyed and routed again on incremental global routes,
 # with the rest of the routing kept. The stage extracts the result in a
@@ -122,6 +124,75 @@ proc stronger_master {master} {
     }
   }
   return [expr {$best ne "" ? $best : $strongest}]
+}
+
+# The constant, 0 or 1, that a net carries from a tie cell through buffers
+# and inverters; "" where the net does not come from a tie cell
+proc constant_value {net} {
+  set invert 0
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^TIEHI} $master]} {
+      return [expr {$invert ? 0 : 1}]
+    }
+    if {[regexp {^TIELO} $master]} {
+      return [expr {$invert ? 1 : 0}]
+    }
+    if {![regexp {^(BUF|INV)x} $master -> kind]} {
+      return ""
+    }
+    if {$kind eq "INV"} {
+      set invert [expr {!$invert}]
+    }
+    set input ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input $iterm
+      }
+    }
+    if {$input eq "" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# A site for a cell of the given width beside the pins iterms of inst, in
+# database units: a macro's or block's pins on its nearest edge, tie_gap
+# outside it; a standard cell's at its pins, for the legalizer to settle
+proc beside_pins {inst iterms width} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set tie_gap [expr {round(1.0 * $dbu)}]
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $iterms]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $iterms]}]
+  }
+  set x [expr {round($x)}]
+  set y [expr {round($y)}]
+  if {![[$inst getMaster] isBlock]} {
+    return [list $x $y]
+  }
+  set box [$inst getBBox]
+  set edges [list \
+    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $tie_gap - $width}] $y] \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $tie_gap}] $y] \
+    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $tie_gap - $dbu}]] \
+    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $tie_gap}]]]
+  lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+  return [list $x $y]
 }
 
 # Nets over the kit's slew limit less slew_margin after the SLVT swaps:
@@ -228,24 +299,74 @@ if {![llength $paths] && ![dict size $slew_drivers]} {
   set slew_sized {}
   set channel [open [report_file eco resized.txt] w]
   puts $channel "# Cells sized up by eco_setup_cells.tcl: instance, master before, master after, output edge in ps (repeaters: also the loads' worst edge)"
-  # A driver whose own edge makes the slew is sized up. Where the wire
-  # makes it, a stronger driver barely helps: on pass-13's top a BUFx6f with
-  # an 88 ps edge drove the header store's wd_in[62] and [63] at 1,155 ps
-  # across 376 um of low-metal wire, and its BUFx12 twin still gave
-  # 1,126 ps. So a load edge more than wire_ratio times the driver's own
-  # marks the wire, and repeaters go on the line from the driver to the
-  # loads, one every repeater_reach of distance (pass-12: wire11820, a
-  # BUFx16f with a 22 ps edge, drove wire11819/A at 328.6 ps; one repeater
-  # halfway).
+  # Loads of a constant take a tie cell of their own, placed beside them,
+  # and leave the constant's net. Synthesis gives the whole level one tie
+  # cell of each value, so a constant pin can hang on a long wire from it:
+  # on pass-14's top (run 4) the header store's wd_in[62] and [63], which
+  # the journal buffer holds at 0, hung on one TIELO at the west edge
+  # through two BUFx6f, the last at (133.5, 171.7), and read 1,175.5 ps of
+  # slew across 458 um of low-metal wire. Four repeaters on that line
+  # crossed the bitmap memories' row, landed in the channels between
+  # banks, and their nets left 15 routing violations.
+  # Any other driver whose own edge makes the slew is sized up. Where the
+  # wire makes it, a stronger driver barely helps (pass-13's top: BUFx6f to
+  # BUFx12, 1,155 to 1,126 ps on the same pins). So a load edge more than
+  # wire_ratio times the driver's own marks the wire, and repeaters go on
+  # the line from the driver to the loads, one every repeater_reach of
+  # distance (pass-12: wire11820, a BUFx16f with a 22 ps edge, drove
+  # wire11819/A at 328.6 ps; one repeater halfway).
   set dbu            [[ord::get_db_tech] getDbUnitsPerMicron]
   set wire_ratio     2.0
   set repeater_reach 100.0
   set repeaters 0
+  set ties 0
   dict for {driver_name loads} $slew_loads {
     set driver [get_pins $driver_name]
     set cell [get_cells -of_objects $driver]
     set instance [get_full_name $cell]
     set master [get_property $cell ref_name]
+
+    # Loads of a constant get a tie cell of their own beside them
+    set value [constant_value [[sta::sta_to_db_pin $driver] getNet]]
+    if {$value ne ""} {
+      set net [[sta::sta_to_db_pin $driver] getNet]
+      lappend changed_nets [$net getName]
+      set tie_master [expr {$value ? $tie_high_cell : $tie_low_cell}]
+      set tie_pin    [expr {$value ? "H" : "L"}]
+      set by_instance [dict create]
+      foreach load $loads {
+        dict lappend by_instance [get_full_name [get_cells -of_objects [get_pins $load]]] $load
+      }
+      set load_slew 0.0
+      dict for {load_instance load_pins} $by_instance {
+        set name slew_eco_tie_$ties
+        incr ties
+        set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_master] $name]
+        set tie_net [odb::dbNet_create $block ${name}_net]
+        $tie_net setSigType SIGNAL
+        [$tie findITerm $tie_pin] connect $tie_net
+        set iterms {}
+        foreach load $load_pins {
+          set pin [get_pins $load]
+          set load_slew [expr {max($load_slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+          lappend iterms [sta::sta_to_db_pin $pin]
+        }
+        lassign [beside_pins [$block findInst $load_instance] $iterms [[$tie getMaster] getWidth]] tie_x tie_y
+        $tie setLocation $tie_x $tie_y
+        $tie setPlacementStatus PLACED
+        foreach iterm $iterms {
+          $iterm disconnect
+          $iterm connect $tie_net
+        }
+        lappend changed_nets [$tie_net getName]
+        dict set resized $name 1
+        lappend slew_sized $name
+        puts $channel [format "%s - %s - %.1f (constant %d from %s, tied beside %s at %.2f %.2f um for %s)" \
+          $name $tie_master $load_slew $value [$net getName] $load_instance \
+          [expr {double($tie_x) / $dbu}] [expr {double($tie_y) / $dbu}] [join $load_pins " "]]
+      }
+      continue
+    }
     if {[regexp {^(TIE|fakeram)} $master] || [string match *_buffer.u_cell $instance]} continue
     set inst [$block findInst $instance]
     if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
@@ -299,7 +420,7 @@ if {![llength $paths] && ![dict size $slew_drivers]} {
     puts $channel [format "%s - %s %.1f %.1f (%d repeaters over %.0f um for %s)" [join $chain ","] $slew_repeater \
       $slew $load_slew $count $distance [join $loads " "]]
   }
-  utl::info FLW 134 "[llength $slew_sized] cells for nets over the slew limit: [expr {[llength $slew_sized] - $repeaters}] drivers sized up, $repeaters repeaters"
+  utl::info FLW 134 "[llength $slew_sized] cells for nets over the slew limit: [expr {[llength $slew_sized] - $repeaters - $ties}] drivers sized up, $repeaters repeaters, $ties tie cells"
   for {set round 0} {$round < $resize_rounds} {incr round} {
     set failing [find_timing_paths -path_delay max -sort_by_slack -group_path_count 5000 \
       -endpoint_path_count 1 -slack_max 0]
@@ -412,10 +533,8 @@ if {![llength $paths] && ![dict size $slew_drivers]} {
     utl::warn FLW 137 [format "the worst setup slack moved from %.1f ps to %.1f ps; the second swap step follows" \
       $worst_before $worst_after]
   }
-  # Every load of a sized driver must now be under the limit. Other pins
-  # may stay listed: this session's estimates also reach unrouted tie nets
-  # (the header store's wd_in[62] and [63] read 922 ps here, and no slew
-  # in the final stage's extraction or in sign-off).
+  # Every load of a sized driver, repeater or new tie cell must now be
+  # under the limit. Other pins may stay listed, within the margin.
   report_check_types -max_slew -violators > [report_file eco electrical_cells.txt]
   utl::info FLW 135 "[sta::max_slew_violation_count] pins over the slew limit after the sizing"
   set left {}
