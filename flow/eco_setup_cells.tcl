@@ -167,6 +167,46 @@ proc constant_value {net} {
   return ""
 }
 
+# The cells that drove net, a net without loads, up the path of buffers,
+# inverters and the tie cell, each removed with its output net while that
+# net has no load left; returns them as "name (master)"
+proc remove_dead_chain {net} {
+  set removed {}
+  while {1} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads || [llength [$net getBTerms]] || $driver eq "" || [$net isDoNotTouch]} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|TIE)} $master] || [$inst isDoNotTouch] || [$inst isFixed]} {
+      break
+    }
+    set input "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    lappend removed "[$inst getName] ($master)"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    if {$input eq "NULL"} {
+      break
+    }
+    set net $input
+  }
+  return $removed
+}
+
 # A site for a cell of the given width beside the pins iterms of inst, in
 # database units: a macro's or block's pins on its nearest edge, tie_gap
 # outside it; a standard cell's at its pins, for the legalizer to settle
@@ -299,15 +339,20 @@ if {![llength $paths] && ![dict size $slew_drivers]} {
   set slew_sized {}
   set channel [open [report_file eco resized.txt] w]
   puts $channel "# Cells sized up by eco_setup_cells.tcl: instance, master before, master after, output edge in ps (repeaters: also the loads' worst edge)"
-  # Loads of a constant take a tie cell of their own, placed beside them,
-  # and leave the constant's net. Synthesis gives the whole level one tie
-  # cell of each value, so a constant pin can hang on a long wire from it:
-  # on pass-14's top (run 4) the header store's wd_in[62] and [63], which
-  # the journal buffer holds at 0, hung on one TIELO at the west edge
-  # through two BUFx6f, the last at (133.5, 171.7), and read 1,175.5 ps of
-  # slew across 458 um of low-metal wire. Four repeaters on that line
-  # crossed the bitmap memories' row, landed in the channels between
-  # banks, and their nets left 15 routing violations.
+  # Loads of a constant take a tie cell of their own, placed beside them.
+  # Synthesis gives the whole level one tie cell of each value, so a
+  # constant pin can hang on a long wire from it: on pass-14's top (run 4)
+  # the header store's wd_in[62] and [63], which the journal buffer holds
+  # at 0, hung on one TIELO at the west edge through two BUFx6f, the last
+  # at (133.5, 171.7), and read 1,175.5 ps of slew across 458 um of
+  # low-metal wire. Four repeaters on that line crossed the bitmap
+  # memories' row, landed in the channels between banks, and their nets
+  # left 15 routing violations. A tie cell for those two pins alone left
+  # the rest of the path, two nets of 130 um from the west edge to the
+  # last BUFx6f and back, on one M2 row with 33 shorts between them that
+  # 64 iterations and a second route did not clear. So every load of the
+  # constant's net gets a tie cell, and the buffers and the tie cell that
+  # carried the constant, left without loads, are removed.
   # Any other driver whose own edge makes the slew is sized up. Where the
   # wire makes it, a stronger driver barely helps (pass-13's top: BUFx6f to
   # BUFx12, 1,155 to 1,126 ps on the same pins). So a load edge more than
@@ -326,30 +371,40 @@ if {![llength $paths] && ![dict size $slew_drivers]} {
     set instance [get_full_name $cell]
     set master [get_property $cell ref_name]
 
-    # Loads of a constant get a tie cell of their own beside them
-    set value [constant_value [[sta::sta_to_db_pin $driver] getNet]]
+    # Every load of a constant's net over the limit gets a tie cell of its
+    # own beside it, so that no long net carries the constant; the buffers
+    # and the tie cell that carried it are then left without loads and go
+    if {[get_pins -quiet $driver_name] eq ""} continue
+    set net [[sta::sta_to_db_pin $driver] getNet]
+    set value [constant_value $net]
     if {$value ne ""} {
-      set net [[sta::sta_to_db_pin $driver] getNet]
-      lappend changed_nets [$net getName]
+      set net_name [$net getName]
       set tie_master [expr {$value ? $tie_high_cell : $tie_low_cell}]
       set tie_pin    [expr {$value ? "H" : "L"}]
-      set by_instance [dict create]
-      foreach load $loads {
-        dict lappend by_instance [get_full_name [get_cells -of_objects [get_pins $load]]] $load
-      }
       set load_slew 0.0
-      dict for {load_instance load_pins} $by_instance {
+      foreach load $loads {
+        set pin [get_pins $load]
+        set load_slew [expr {max($load_slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      }
+      set by_instance [dict create]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          dict lappend by_instance [[$iterm getInst] getName] $iterm
+        }
+      }
+      if {[llength [$net getBTerms]]} {
+        utl::error FLW 148 "$net_name: a constant's net over the slew limit reaches a port"
+      }
+      dict for {load_instance iterms} $by_instance {
         set name slew_eco_tie_$ties
         incr ties
         set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_master] $name]
         set tie_net [odb::dbNet_create $block ${name}_net]
         $tie_net setSigType SIGNAL
         [$tie findITerm $tie_pin] connect $tie_net
-        set iterms {}
-        foreach load $load_pins {
-          set pin [get_pins $load]
-          set load_slew [expr {max($load_slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-          lappend iterms [sta::sta_to_db_pin $pin]
+        set load_pins {}
+        foreach iterm $iterms {
+          lappend load_pins "$load_instance/[[$iterm getMTerm] getName]"
         }
         lassign [beside_pins [$block findInst $load_instance] $iterms [[$tie getMaster] getWidth]] tie_x tie_y
         $tie setLocation $tie_x $tie_y
@@ -362,8 +417,14 @@ if {![llength $paths] && ![dict size $slew_drivers]} {
         dict set resized $name 1
         lappend slew_sized $name
         puts $channel [format "%s - %s - %.1f (constant %d from %s, tied beside %s at %.2f %.2f um for %s)" \
-          $name $tie_master $load_slew $value [$net getName] $load_instance \
+          $name $tie_master $load_slew $value $net_name $load_instance \
           [expr {double($tie_x) / $dbu}] [expr {double($tie_y) / $dbu}] [join $load_pins " "]]
+      }
+      set removed [remove_dead_chain $net]
+      puts $channel "# cells left without loads on the constant's path, removed: [join $removed {, }]"
+      utl::info FLW 149 "$net_name: constant $value tied at [dict size $by_instance] instances, [llength $removed] cells removed"
+      if {[$block findNet $net_name] ne "NULL"} {
+        lappend changed_nets $net_name
       }
       continue
     }
