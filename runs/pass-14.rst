@@ -33,7 +33,10 @@ a fresh clone with an empty build folder, at the Makefile's thread counts
 * Run 4, a clone of ``69e428c`` with an empty build folder, started at
   03:05 UTC on 2026-12-31 and was moved to ``317080f`` after the lane's
   sign-off. It passed the top's global and detailed routes and stopped
-  in the top's ECO with 15 routing violations (section 6).
+  in the top's ECO with 15 routing violations (section 6). Moved to
+  ``9a5b166`` and then ``64c87d5``, on the same build folder, it reached
+  SIGNOFF PASS at both levels and ran the own checks (sections 6.4 to
+  6.6).
 
 2 Changes and the trials that decided them
 ==========================================
@@ -488,20 +491,119 @@ FLW-0147 ended the rounds there; the step stopped with FLW-0124 at 08:40
 UTC. This second attempt does not meet the step's limit (no violation) and was
 not committed.
 
-6.4 What follows
-----------------
+6.4 Third attempt: the constant's loads tied where they stand
+--------------------------------------------------------------
 
-``flow/eco_route.tcl`` stops its rounds when a round leaves the same
-report as the round before (``dba8a7f``), instead of spending three
-rounds of about 20 minutes on a repeat. Both attempts show the same
-cause: the incremental global route of the ECO gives the new nets low
-metal only, through routing that the route stage filled. What the next
-attempt must find is why the upper layers (M5 to M7) are not used for
-these nets, whose wire, not their drivers, makes the slew. It has not
-been written or run. Until a third attempt, ``make signoff`` exits with
-2 in the top's ECO, and the items that need a finished pass-14 (the
-top's sign-off, ``make insertion``, ``check-clock-tree-top``,
-``check-utilization-lane`` on its databases) stay open.
+The two pins carry a constant. ``rtl/top/journal_buffer.sv`` writes
+``hold_entry_q`` with its two top bits at 0, and synthesis maps every
+constant of the top to one TIELO and one TIEHI (``hilomap -singleton``
+in ``flow/synth.tcl``). Read from run 4's ``6_1_setup.odb``: the net of
+``wd_in[62]`` and ``[63]`` (``_40756_``) is driven by
+``slew_grt_56619152`` (BUFx6f) at (133.5, 171.7) um, whose input comes
+from ``slew_grt_018586`` (BUFx6f) at (3.0, 199.3) um beside the TIELO
+``_72030_`` at the west edge. ``_40756_`` also feeds two BUFx2 at x = 1.8
+um. The 458 um wire to the header store carries no data, so it needs no
+repeater: a tie cell beside the pins serves.
+
+* ``9a5b166``: the cells step gives loads over the slew limit whose net
+  comes from a tie cell, through buffers and inverters, a tie cell of
+  their own, 1 um outside the load macro's nearest edge. Run 4 was moved
+  to it at 09:56 UTC on 2026-12-31 (section 6.5). The tie cell stood at
+  (526.50, 105.08) um, beside the header store's pins; the step's
+  detailed route, which ended at 10:55 UTC, left 33 shorts, all between ``_40756_`` and ``net19152``, the two halves of
+  the rest of the constant's path, on one M2 row at y = 171.76 um from x
+  = 3.95 to 131.7 um, every 4 um. 64 iterations did not clear them, the
+  reroute round of ``317080f`` left the same 33, and FLW-0147 and
+  FLW-0124 stopped the step at 11:35 UTC.
+* ``64c87d5``: every load of the constant's net gets a tie cell (one for
+  each instance), and the cells that carried the constant, now without
+  loads, are removed up the path with their nets (FLW-0149). On run 4:
+  3 TIELO (beside the header store and the two BUFx2), and
+  ``slew_grt_56619152``, ``slew_grt_018586`` and ``_72030_`` removed.
+  The step's detailed route left 9 violations after its first iteration
+  and none at its end (12:40 UTC); 0 pins over the slew limit after it,
+  setup +1.5 ps at SS before and after.
+
+The first two attempts sought a better route for a long wire; the third
+removes the wire. FLW-0124 is unchanged and no limit was eased.
+
+6.5 Course of run 4 after the top's routing
+-------------------------------------------
+
+At 09:56 UTC the clone was moved to ``9a5b166`` and ``make signoff
+SIGNOFF_JOBS=8`` was started again on the same build folder; at 11:36 it
+was moved to ``64c87d5`` and started once more. The stages' stamps are
+content hashes, so each time only the stages whose inputs changed ran:
+the lane's ECO (every ``flow/eco_*.tcl`` is among its inputs), whose
+database had the same bytes both times (MD5 ``b2a420b8...``), so nothing
+after it in the lane ran again; the lane's sign-off; and the top from its
+ECO on. The top's stages before the ECO are those of the clone of
+``69e428c``, whose inputs ``64c87d5`` does not change. This is one
+build folder carried through four commits, not a clean run of one
+commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Result
+   * - Lane sign-off, ``9a5b166`` and ``64c87d5``
+     - **SIGNOFF PASS**, 27 checks, both times, with the same 17 figures
+       as runs 2 to 4; ``bench`` 16 of 16 (with ``test=return_merge``).
+   * - Top ECO, ``64c87d5``
+     - 11:50 to 13:25 UTC. Swaps: 567 cells, no endpoint failing setup
+       after them (+1.5 ps). Cells step: section 6.4. Hold: 4
+       functional and 20 shift paths under 3.0 ps at FF after the
+       threshold swaps, 18 delay cells placed and routed (no
+       violation), then none under 3.0 ps. The ECO's last report: setup
+       +1.5 ps at SS.
+   * - Top supply straps, final, GDS
+     - 13:28 to 13:30 UTC.
+   * - Top sign-off
+     - **SIGNOFF PASS**, 29 checks (not applicable: frozen, antenna,
+       rebuilt, faults, record), from 13:30 UTC, ``drc`` the longest
+       at 3,251 s. Figures: setup +1.5 ps, hold +2.0 ps, 232.8 mW,
+       9,672.2 um2 of cells, 775,196 um of wire, 67,392 timed
+       endpoints (``runs/signoff.csv``).
+   * - Own checks (``make own-checks``)
+     - Ended 14:48 UTC, and ``make signoff`` ended without error.
+       ``checks-lane``: utilization 59.8% (passes; 0.2 points of
+       margin), divided roots 170.8 and 194.2 ps against 120, within
+       their rows. ``checks-top``: core tree spread 62.1 ps (passes; it
+       was 86.4 ps on pass-13), X-state and scan shift pass at both
+       levels. ``make insertion``: passes with no row: the top's
+       ``clk_core`` sinks to 591.9 ps, the lanes' to 572.8 ps, against
+       595 ps. ``make flat``: 3 of 116 rows miss (section 6.6).
+
+6.6 Flat timing
+---------------
+
+Flat timing of the top with its eight lanes, in ``func`` at SS, misses
+setup on ``clk_core`` by 6.4 ps: from ``u_lane0/u_gather_control.
+bm_scan_ready_n_reg`` into ``u_bitmap0.u_scanner.out_word_q[5]_reg``
+(-6.4 ps) and from ``u_lane1``'s into ``u_bitmap1``'s scanner (-3.8 ps),
+12 endpoints under zero in all. The sign-off of the top, which reads the
+lane's timing view, passed these paths (+1.5 ps worst). The lane's
+launch clock arrives at 561.8 ps through the lane's balance buffers and
+the bitmap scanner captures at 485.6 ps after the period, so the path
+has 76 ps less than a full cycle. The FF corner and both corners of
+``shift`` meet every row. ``make own-checks`` reports flat timing
+without judging it; ``make flat-check`` would fail on it, and has no
+pending row. It is listed as a miss in the README; ``make
+check-lane-views`` (the views against flat timing) was not run on this
+layout.
+
+6.7 What stays open
+-------------------
+
+No ``make signoff`` run from a clean checkout of one commit has finished.
+A clone of ``64c87d5`` (or later) with an empty build folder repeats
+run 4's stages with the same inputs; it takes about seven to eight
+hours, longer than is left in this session. ``signoff/pending`` loses
+the rows of the top's core tree spread and the top's insertion, whose
+checks pass on run 4's layout, and its divided-root rows carry run 4's
+figures.
 
 7 Continuous integration
 ========================
@@ -524,3 +626,7 @@ with ``env -i`` and an empty HOME passed (exit 0) in 29 minutes, 03:45 to
 
 ``.ci/run`` in a fresh clone of ``a454f10`` (with ``dba8a7f``), with
 ``env -i`` and an empty HOME, passed (exit 0), 08:18 to 08:43 UTC.
+
+``.ci/run`` in a fresh clone of ``64c87d5`` (the cells step's tie cells),
+with ``env -i`` and an empty HOME, passed (exit 0), 13:26 to 13:51 UTC,
+beside run 4's top sign-off.

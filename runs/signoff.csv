@@ -20,17 +20,17 @@ snap_top,bench_journal_cycles_per_8_segments,18
 snap_top,bench_stall_percent,12.21
 snap_top,bench_workload_end_ns,34824.5
 snap_top,bench_workload_start_ns,4079.9
-snap_top,cell_area_um2,9752.02
+snap_top,cell_area_um2,9672.15
 snap_top,core_area_um2,121926
 snap_top,die_area_um2,123676
 snap_top,excepted_endpoints,7040
 snap_top,exceptions,28
-snap_top,hold_slack_ns,0.000516
+snap_top,hold_slack_ns,0.001971
 snap_top,max_delays_ns,10.8333
 snap_top,multicycles,10
 snap_top,period_ns,0.8333
-snap_top,power_mw,260.695
-snap_top,setup_slack_ns,9.6e-05
+snap_top,power_mw,232.839
+snap_top,setup_slack_ns,0.001464
 snap_top,synth_cells,45307
 snap_top,timed_endpoints,67392
-snap_top,wire_length_um,776760
+snap_top,wire_length_um,775196

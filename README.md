@@ -14,25 +14,22 @@ register port, with 21 SRAM macros.
 
 ![snap_lane after routing, pass-13](doc/images/snap_lane_route.png)
 
-**The design is not signed off.** The last complete layout (run pass-13,
-its ECO scripts of commit 70f5ce5, its hand-off views written at commit
-e2f6315) passed the sign-off command at both levels, but misses targets of
-the specification that stand in `signoff/pending` and fail the project's
-own checks: the insertion delay of lanes 4 to 7, the lane's utilization
-and the top's core tree spread (see Status). The flow was changed for
-these in commits e5278f1 and fb852ea. Run pass-14 lays both levels out
-again with them and has not finished. Its lane passed the sign-off
-command (27 checks, 59.8% utilization, the same figures in three runs).
-With the top's clock nets routed without the tree's non-default rule
-(commit 54a7183), run 4 passed the top's global and detailed routes and
-stopped in the top's ECO: the four repeaters that the ECO puts on the
-line to the header store's `wd_in[62]` and `wd_in[63]` leave 15 routing
-violations (FLW-0124), and neither routing the 10 nets that they name
-again nor moving the repeaters clear of the memories has removed them.
-**`make signoff` exits with 2 at that step**, so neither the top's sign-off nor the project's own checks
-have run on pass-14. The figures in the table below are pass-13's;
-pass-14's are those of an unfinished run (`runs/pass-14.rst`, section 6,
-with the cause).
+**The design is not yet signed off from a clean run.** Run 4 of pass-14
+(`runs/pass-14.rst`, section 6) gave SIGNOFF PASS at both levels in one
+build folder: the lane with 27 checks, the top with 29, then `make
+own-checks` ran to its end and `make signoff` ended without error
+(14:48 UTC on 2026-12-31). That build folder was started on a clean clone
+of 69e428c and carried through 317080f, 9a5b166 and 64c87d5, each stage
+running again only where its inputs changed, so it is not a clean run of
+one commit; a clean `make signoff` of the present commit, about seven to
+eight hours, has not been run. On run 4's layout the top's insertion
+(591.9 ps), the top's core tree spread (62.1 ps) and the lane's
+utilization (59.8%) meet their targets, and their checks pass. Flat
+timing of the top with its lanes misses setup at SS by 6.4 ps on the
+paths from lanes 0 and 1 into the bitmap scanners, which the sign-off,
+reading the lane's timing view, passes (`runs/pass-14.rst`, section 6.6).
+The table below gives run 4's figures where it names pass-14, and
+pass-13's elsewhere.
 
 The RTL was frozen for layout at commit c6ea8c0 and changed after that in
 6dda098, 419b83a, and in 2f43e19, 0359221, 83f2a43 and 2e583d1 (with a
@@ -43,27 +40,27 @@ every build.
 
 ## Targets and results
 
-The table compares the specification's targets with the figures of the
-last complete layout, pass-13, made by the flow before commit e5278f1
-(records in `runs/`). A target that it misses is marked so.
+The table compares the specification's targets with the figures of
+pass-14's run 4 where the Run column says so, and of pass-13 elsewhere
+(records in `runs/`). A target that a layout misses is marked so.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core period | 833.3 ps | lane: sign-off setup +0.9 ps, hold +2.7 ps in every mode and corner; top: sign-off setup +0.1 ps, hold +0.5 ps in every mode and corner | pass-13 |
+| clk_core period | 833.3 ps | lane: sign-off setup +0.9 ps, hold +2.8 ps in every mode and corner; top: sign-off setup +1.5 ps, hold +2.0 ps in every mode and corner; flat timing of the top with its lanes, func at SS: setup -6.4 ps on 12 endpoints from lanes 0 and 1 into the bitmap scanners (**missed** in flat timing) | pass-14 run 4 |
 | Placed timing within 5% of the period | WNS >= -42 ps | lane +27.7 ps, top +23.3 ps at placement (ideal clocks) | pass-13 |
 | Journal rate | at most 18 cycles per 8 segments | 18.0 (both levels' sign-off bench); the table rows of Specification 8.4 at 18.0 (top bench, `test=closing`) | pass-13 |
 | Placed cells, whole block | about 193,000 | 232,806 routed (8 x 21,467 + 61,070), 20.6% over at READ_BUFFER_DEPTH = 2 | pass-13 |
 | SLVT share | at most 28% of cells | lane 16.6%, top 7.7% | pass-13 |
-| Lane utilization | 58% | 63.6% by `check_utilization` in the frozen outline (**missed**; the check passes up to 60.0%) | pass-13 |
+| Lane utilization | 58% | 59.8% by `check_utilization` in the frozen outline (the check passes up to 60.0%) | pass-14 run 4 |
 | Block aspect, lanes | 3:1, lanes 1:2 | 609.12 x 203.04 um; lane 52.38 x 104.76 um (2.0000:1) | pass-13 |
 | Channels | at most 10 um | 9.972 to 10.000 um (check_outline passes) | pass-13 |
-| Skew within a level | 80 ps | flat, func: every ratio crossing within 80 ps at SS and FF, the top's clk_half to clk_core crossing at -14.8 ps (SS) and -17.4 ps (FF) (crossing report); top clk_core tree spread 86.4 ps on placement parasitics (check_clock_tree, **missed**; the row stands at pass-12's 84.0 ps) | pass-13 |
+| Skew within a level | 80 ps | flat, func: every ratio crossing within 80 ps at SS and FF, the top's clk_half to clk_core crossing at -14.8 ps (SS) and -17.4 ps (FF) (crossing report); top clk_core tree spread 86.4 ps on placement parasitics (check_clock_tree, **missed**); pass-14 run 4: 62.1 ps, the check passes | pass-13, pass-14 run 4 |
 | Skew across the hierarchy | 100 ps | flat: every lane interface meets 100 ps in func and shift at SS and FF (to -55.4 ps in func and -66.0 ps in shift, both at SS), and setup and hold meet there | pass-13 |
-| Insertion delay | 595 / 715 ps | flat, SS: lanes 0 to 3 meet 595 ps (to 593.1 ps), lanes 4 to 7 miss it at 166 of their 9,148 clk_core sinks (to 596.7 ps); 3 of the top's 13,696 clk_core sinks exceed it (to 613.2 ps at a journal memory); every divided sink meets 715 ps (to 605.2 ps) (**missed**; the top's row stands at pass-12's 612.6 ps at 36 sinks, and the lanes have none) | pass-13 |
+| Insertion delay | 595 / 715 ps | flat, SS: every clk_core sink meets 595 ps (top to 591.9 ps at a journal memory, lanes to 572.8 ps), every divided sink meets 715 ps (to 577.2 ps); `make insertion` passes | pass-14 run 4 |
 | Mutants, coverage | 85% / 90% | lane 28 of 30 (93.3%) and 19 of 20, by the top bench alone 27 of 30 and 18 of 20 (90.0%); top 28 of 30 (93.3%) and 15 of 20 (75.0%); lines and branches 99.1% and 98.8% (lane), 99.4% and 99.0% (top) | pass-13 |
 | Lane power | none | 11.33 mW (workload, TT) | pass-13 |
 | Static IR drop | 1.0% lane, 2.0% top | lane 0.32% VDD (2.24 mV), 0.24% VSS; top 1.87% VDD (13.1 mV), 1.88% VSS (13.2 mV), each lane at its own 11.33 mW | pass-13 |
-| Sign-off | SIGNOFF PASS at both levels from one `make signoff` run, own checks passing, no pending row | **not signed off**: the sign-off command gave SIGNOFF PASS at the lane (27 checks) and at the top (29 checks) in separate runs, the top's ECO was resumed by hand, and rows stand in `signoff/pending` | pass-13 |
+| Sign-off | SIGNOFF PASS at both levels from one `make signoff` run, own checks passing, no pending row | **not signed off**: SIGNOFF PASS at the lane (27 checks) and the top (29 checks) in one build folder carried through four commits, not a clean run of one; flat timing misses 6.4 ps; rows stand in `signoff/pending` (the lane's divided roots, the locked size estimate) | pass-14 run 4 |
 
 ## Status
 
@@ -116,47 +113,34 @@ What is built and checked:
   check-lane-views-test`, `make crossing-report-test`, `make views-test`,
   `tests/cases/grid_unjoined_bank.tcl`).
 
-What is open is listed in `signoff/pending` and in `runs/pass-13.rst`
-(sections 5 and 6) and `runs/pass-14.rst`. The flow as it stands:
+What is open is listed in `signoff/pending` and in `runs/pass-14.rst`
+(section 6). On pass-14's run 4 (`make signoff` carried through commits
+69e428c to 64c87d5 on one build folder):
 
-- `make signoff` stops in the top's ECO (`flow/eco_setup_cells.tcl`,
-  FLW-0124) with 15 routing violations between the slew repeaters'
-  nets and their neighbours, north of lanes 4 to 6. The repeaters stand
-  on the straight line from the driver to the loads, which crosses the
-  bitmap memories' row, so two of them landed in the channels between
-  bitmap banks, and the incremental global route laid their nets on M2
-  to M4 in guides one routing cell wide. Routing the named nets again
-  (first attempt, in the flow) left the same 15; repeaters moved 10 um
-  clear of the memories (second attempt, a trial by hand, not in the
-  flow) left 16, the new nets again on M2 and M3 through full routing
-  (`runs/pass-14.rst`, section 6).
-
-On pass-13's layout:
-
-- Insertion delay (flat, SS): lanes 4 to 7 miss 595 ps at 166 of their
-  `clk_core` sinks, by at most 1.7 ps; 3 of the top's sinks exceed it, to
-  613.2 ps at the journal memories, past the listed 612.6 ps. `make
-  insertion` fails.
-- The top's `clk_core` tree spreads 86.4 ps on placement parasitics,
-  against 80 and past the listed 84.0 ps: `make check-clock-tree-top`
-  fails. The lane's divided roots stand at 172.1 and 205.4 ps against
-  120 (listed).
-- The lane's utilization is 63.6% in the outline frozen with the RTL:
-  `make check-utilization-lane` fails.
-- The top's ECO was resumed by hand at its delay-cell step, and the top's
-  passing sign-off run was a run of its own: no single `make signoff` run
-  made this layout.
-- The whole block's placed cells are 20.6% over the plan's 193,000.
+- No clean `make signoff` run of one commit has finished; run 4 is the
+  evidence for the present flow.
+- Flat timing (`make flat`, func, SS) misses setup by 6.4 ps on 12
+  endpoints, from `bm_scan_ready` of lanes 0 and 1 into the bitmap
+  scanners' `out_word_q` registers; the sign-off with the lane's timing
+  view passes them. `make own-checks` reports flat timing without a
+  verdict, and `make flat-check` fails on it; no pending row covers it.
+  `make check-lane-views` was not run on this layout.
+- The lane's divided roots stand at 170.8 and 194.2 ps against 120
+  (listed).
+- The lane's utilization passes by 0.2 points (59.8% against 60.0%).
+- The core tree can land up to 14 ps ahead of the divided trees.
+- The top's ECO ties constant pins whose net breaks the slew limit beside
+  their loads (`flow/eco_setup_cells.tcl`); synthesis still maps each
+  constant of a level to one tie cell, which the flow buffers across the
+  die until that step.
+- The whole block's placed cells are over the plan's 193,000 (pass-13:
+  20.6%; pass-14 not counted here).
 - Three lane mutants survive with no test (`runs/mutants-13.rst`), and
   seven survive the top's sign-off run (two of the draw `all`, five of
   `control`), which were not studied.
 - The locked planned sizes are twice the specification's estimates
   (`locked_cells_estimate`).
-
-Run pass-14 (commits e5278f1 and fb852ea) changes the flow for the first four: the
-lane's synthesis, clock trees and hold repair for area and insertion, the
-clock balance's last step, and stronger clock buffers for memories that
-come later than their tree's registers (`runs/pass-14.rst`, section 2).
+- `tests/cases/scan_en_high_in_func.patch` is used by no target.
 
 ## Tools
 
