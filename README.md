@@ -10,9 +10,9 @@ partition `snap_lane`, hardened once and placed eight times, and the top
 `snap_top` with the bitmaps, the lane arbiter, the journal and the AXI4-Lite
 register port, with 21 SRAM macros.
 
-![snap_top after routing, pass-13: eight lanes in a row, two bitmap memories over each, the journal column at the east](doc/images/snap_top_route.png)
+![snap_top after routing, pass-14 run 4: eight lanes in a row, two bitmap memories over each, the journal column at the east](doc/images/snap_top_route.png)
 
-![snap_lane after routing, pass-13](doc/images/snap_lane_route.png)
+![snap_lane after routing, pass-14 run 4](doc/images/snap_lane_route.png)
 
 **The design is not yet signed off from a clean run.** Run 4 of pass-14
 (`runs/pass-14.rst`, section 6) gave SIGNOFF PASS at both levels in one
