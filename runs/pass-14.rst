@@ -630,3 +630,7 @@ with ``env -i`` and an empty HOME passed (exit 0) in 29 minutes, 03:45 to
 ``.ci/run`` in a fresh clone of ``64c87d5`` (the cells step's tie cells),
 with ``env -i`` and an empty HOME, passed (exit 0), 13:26 to 13:51 UTC,
 beside run 4's top sign-off.
+
+``.ci/run`` in a fresh clone of ``1452e30`` (the records, pending rows and
+pictures of run 4), with ``env -i`` and an empty HOME, passed (exit 0),
+15:33 to 15:58 UTC.
