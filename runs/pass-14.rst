@@ -590,9 +590,13 @@ the bitmap scanner captures at 485.6 ps after the period, so the path
 has 76 ps less than a full cycle. The FF corner and both corners of
 ``shift`` meet every row. ``make own-checks`` reports flat timing
 without judging it; ``make flat-check`` would fail on it, and has no
-pending row. It is listed as a miss in the README; ``make
-check-lane-views`` (the views against flat timing) was not run on this
-layout.
+pending row. It is listed as a miss in the README. ``make -j 2
+check-lane-views`` (the views against flat timing at the 7,248 lane
+pins, 15:33 to about 17:10 UTC) passed at SS and FF: at SS the view's
+output setup slack reads up to 10.6 ps above flat timing
+(``u_lane6/bm_set_mask[57]``), inputs from -14.5 to +15.6 ps, within
+the check's 30 ps; that margin of the view covers the 6.4 ps that flat
+timing misses.
 
 6.7 What stays open
 -------------------

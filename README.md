@@ -124,7 +124,10 @@ What is open is listed in `signoff/pending` and in `runs/pass-14.rst`
   scanners' `out_word_q` registers; the sign-off with the lane's timing
   view passes them. `make own-checks` reports flat timing without a
   verdict, and `make flat-check` fails on it; no pending row covers it.
-  `make check-lane-views` was not run on this layout.
+  `make check-lane-views` passes on this layout at SS and FF, but the
+  view reads output setup up to 10.6 ps better than flat timing at SS,
+  within its 30 ps tolerance, which is how the sign-off passes these
+  paths.
 - The lane's divided roots stand at 170.8 and 194.2 ps against 120
   (listed).
 - The lane's utilization passes by 0.2 points (59.8% against 60.0%).
